@@ -1,0 +1,78 @@
+Mayfly-SSU design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on the same terms. Each finding
+below is a case that fails on the plan as it stood, with the fix that the
+plan and the specification now carry and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument. The Murphi models are the
+``make model`` targets.
+
+First review
+------------
+
+===== ============================================================ ======== ============================================================ ==============================================
+ID    Failing case                                                 Severity Fix                                                          Test or run
+===== ============================================================ ======== ============================================================ ==============================================
+DR-1  A write to a group passes the hold check just before the     serious  Drain covers the top's stages after the hold check, the      group move model (command FIFO full, one
+      moving bit is set and waits for a credit. The tracker holds           partition's input buffer, FIFOs and tracker, sampled after   credit); bench ``retire``
+      nothing for the group, drain reads low, the flush queues              the query's round trip. The flush step ends on the port's
+      behind the write, and a later read from the new stack returns         own ``flush_done``.
+      stale data.
+DR-2  A request stalled at the hold check loses its remap entry    serious  The selected entry is held in a register while the request   remap pipeline model; bench ``retire``
+      when the walker's next read replaces the SRAM output, or the          stalls, and every walker write is compared with it on every  (credit stalls while walking); gate-level
+      kit model drives it unknown on an idle cycle.                         cycle.                                                       runs of the bench
+DR-3  With 128-bit write-data entries the last half of a write     serious  Write-data entries are one 256-bit beat with its enables,    pin-to-FIFO latency measurement at the
+      reaches the FIFO at edge 10, over the limit of 8.                     split to 128 bits on the stack side.                         nearest and farthest port
+DR-4  At the end of replay a new read to the line of the last      serious  The group stays in replay until its last held request is     remap pipeline model; bench ``retire``
+      held write overtakes it, because the group left replay two            accepted by the first dispatch stage, and replay has
+      cycles before that write reached dispatch.                            priority there.
+DR-5  A steady stream of writes to a landed group keeps joining    serious  New requests to the group wait at the hold check from        bench ``retire`` and ``hold_full``
+      the hold buffer, so the walk never ends.                              landing until the hold buffer is empty; the next group
+                                                                            starts only then.
+DR-6  One reduced-rate cycle after a switch, a command is seen on  serious  New input ``stkN_rate_ack``. The stack interface holds       bench ``rate``; netlist simulation of rate
+      full-rate edges and is taken twice or lost.                           every valid and ready low until it matches ``stkN_rate``.    switches under traffic
+DR-7  A core reset with the stacks running reuses tags still at    serious  Responses to pre-reset tags are dropped, credits are         bench ``reset_core``
+      the controller, cuts a write burst, and a synchronously reset         granted only when none is left, owed write beats are sent
+      ready output stays high for a cycle after reset.                      with zero strobes, and every valid and ready output is
+                                                                            gated by the raw reset.
+DR-8  A reset of one domain loses retirement or rate state: a      serious  One owning domain for each piece of state, mirrored and      bench ``retire_core_reset`` and ``reset_reg``
+      core reset sends a retired stack's groups back to it, a               reloaded after a reset of one domain alone; rate changes
+      register reset returns a failing port to full rate.                   are events.
+DR-9  52% utilization held only over the bounding box including    serious  Utilization is defined per level: a partition's cells over  floorplan check on every placed database
+      the router's notch; over the L the top sat at about 30%.              its footprint, the top's cells and SRAMs over the L less
+                                                                            the partition footprints.
+DR-10 Holding ``scan_en`` at 1 in the flow's constraints hides     minor    The flow's constraints leave ``scan_en`` and ``test_mode``   sign-off timing of ``scan_shift``
+      every register behind a clock gate from placement and hold            free; sign-off modes set them by case analysis.
+      repair.
+DR-11 A Gray cycle of depth codes can't tell full from empty.      minor    Pointers run through twice the depth in states from the      assertion in the FIFO that every synchronized
+                                                                            middle of a reflected Gray code.                             pointer changes one bit a step
+DR-12 The size ceilings looked like 1.5 times the estimate.        minor    None: the ceiling is twice the estimate on purpose, and      none needed
+                                                                            synthesis may hold 1.5 times that.
+DR-13 Choosing the FIFO depth for a cell count could add entries   minor    The depth stays in 6 to 12, no logic is added for size, and  first synthesis cell count in the run
+      that no rate needs.                                                   the plan shows that the depth sustains both rates.           records; bench ``workload``
+===== ============================================================ ======== ============================================================ ==============================================
+
+Second review
+-------------
+
+===== ============================================================ ======== ============================================================ ==============================================
+ID    Failing case                                                 Severity Fix                                                          Test or run
+===== ============================================================ ======== ============================================================ ==============================================
+R2-1  A core reset during replay refills a moved group on its old  serious  The walker records the group as moved in the register       bench ``reset_core`` (reset during replay);
+      stack, so a write that replay completed on the new stack is           domain's copy and waits for its acknowledgement before it    group move model
+      hidden behind old data.                                               writes the new entry. The fill places recorded groups on
+                                                                            their new stack.
+R2-2  A stack reset during a flush either hangs the walker or      serious  The partition reports an aborted flush with ``flush_abort``  bench ``reset_stack``; group move model
+      moves the group without its write-back.                               after the stack side leaves reset; the walker keeps the
+                                                                            group moving and sends the flush again. Only a real
+                                                                            response produces ``flush_done``.
+R2-3  After a core reset between the two beats of a request, the   serious  Ingress, when it expects a first beat, accepts and discards  bench ``reset_core`` (reset between beats)
+      second beat is taken as a new request.                                any beat with ``fab_req_last`` high.
+R2-4  A write command accepted without any of its data at a core   serious  The stack side counts the beats owed for every accepted      bench ``reset_core`` (commands without data)
+      reset leaves the controller waiting for data forever.                 write command and sends all of them with zero strobes after
+                                                                            a core reset.
+R2-5  Credits restored at full count after a core reset let new    serious  Dispatch's credit counts reset to zero, and each partition   bench ``reset_core`` (stack latency longer
+      requests reuse tags still at the controller.                          grants its depth only once every pre-reset tag has been      than the fill)
+                                                                            answered. Walker flushes wait for credits too.
+===== ============================================================ ======== ============================================================ ==============================================

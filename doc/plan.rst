@@ -1,0 +1,277 @@
+Mayfly-SSU design plan
+======================
+
+Mayfly-SSU is the stack-steering slice that sits between one fabric column of
+the accelerator and its eight HBM3 stacks, which serve as a memory-side cache
+in front of far memory. The accelerator has 32 slices, one per column, and
+each owns its share of the line addresses. A slice takes 64-byte line
+requests from the column router, maps each line to a stack through a remap
+table, parks requests to a group that is being moved to another stack, and
+sends the rest through one of eight port partitions to the stack controllers.
+
+The slice is built in ASAP7 as a hierarchy of two levels. The port partition
+``ssu_port`` is hardened once and placed eight times as ``u_port0`` to
+``u_port7``. The top level ``mayfly_ssu`` holds the fabric side, the remap and
+hold logic, the retirement walker, the register port and the wiring between
+them. Ports, registers and the outcome of every collision are specified in
+the Mayfly-SSU interface document. This plan covers the structure, the
+clocks, the floorplan, the power plan and the sizes and margins behind them.
+
+Function
+--------
+
+Request path
+~~~~~~~~~~~~
+
+A request is two beats of the fabric request channel. The pipeline counts
+``clk_core`` edges from the first beat at the pins:
+
+===== ============================================================================
+Edge  Step
+===== ============================================================================
+1     Ingress registers the first beat at the pins
+2     The XOR fold of the address gives the set group, which addresses the remap SRAM
+3     The hold check decides from the SRAM's registered read data and registers the decision
+4     First dispatch stage (replay has priority here)
+5     Second dispatch stage, which drives the broadcast bus along the south leg
+6     The partition registers the request in its input buffer
+7     Command FIFO and the first write-data entry are written
+8     The second write-data entry is written
+===== ============================================================================
+
+The whole request is in the port's FIFOs at edge 8, which is the limit of 8
+cycles. No third dispatch stage can be added. If placement shows that one
+stage reaches every port, the second is removed and a cycle is gained.
+
+The slice accepts one request every two cycles, which is the fabric
+channel's rate. A port's stack interface moves 16 bytes a beat, so one port
+can take a 64-byte request every 5 ns at full rate and every 6.7 ns at
+reduced rate. At least three ports must therefore share a sustained stream
+at the slice's full rate, which the address hash gives for ordinary traffic.
+
+Remap and hold
+~~~~~~~~~~~~~~
+
+The remap table holds 4 bits for each of the 4,096 set groups, a stack number
+and a moving bit, in one 256 x 64 SRAM with 16 entries to a word. The SRAM has
+one port. Requests read it at most every other cycle, and the walker's
+read-modify-write and the table fill after reset use the free cycles.
+
+The hold check works in one cycle from the SRAM's registered output. It
+selects the group's entry and decides between dispatch and the hold buffer.
+When a request cannot leave, for lack of a credit or of hold-buffer space, its
+entry is held in a register, since the SRAM's output changes on the walker's
+next access and is unknown after an idle cycle. Every walker write is compared
+with the held request's group on every cycle, so a stalled request never acts
+on a stale moving bit.
+
+The hold buffer keeps 64 requests to the moving group in arrival order. Beat 0
+data is in one 64 x 256 SRAM and beat 1 data in the other, so that parking
+writes and replay reads can alternate between them. The header of line i is
+in row 2i of the 128 x 64 register file and both beats' byte enables are in
+row 2i+1.
+
+Retirement walk
+~~~~~~~~~~~~~~~
+
+Firmware retires a stack whose error rate has crossed its threshold by a
+write to ``RETIRE``. The walker then visits every group that maps to the
+stack, one at a time, as the interface document's section on group moves
+gives. The new stack of a group is a fixed function of the group and the
+retired mask, so the table can be rebuilt from the mask and the walk's
+progress at any time. Only one group moves at a time, so the hold buffer
+holds requests to one group only.
+
+Before a moved group's entry is written, the walker records the group as
+moved in the register domain's copy of the walk state and waits for the
+copy's acknowledgement. A core reset after that point fills the table with
+the group on its new stack. Writes that replay has already completed on the
+new stack are therefore never hidden behind a stale entry.
+
+Port partition
+~~~~~~~~~~~~~~
+
+Each partition has a core port with a four-request input buffer and credit
+return, asynchronous command, write-data and read-data FIFOs of
+``FIFO_DEPTH`` entries, a 32-entry tracker, the glitch-free rate mux and the
+registers at the stack pins. A write-data entry holds one 256-bit beat with
+its 32 enables. It is written whole on the core side and read as two 128-bit
+halves on the stack side, which is the 256-to-128 gearbox. The tracker holds
+the tag, fabric ID, set group and operation of every request from the moment
+its command enters the FIFO until its response has left. It answers the
+walker's drain query together with the input buffer.
+
+Clocks
+------
+
+============== ========== ===================== ==========================================
+Clock          Period     Source                Drives
+============== ========== ===================== ==========================================
+``clk_core``   1.000 ns   fabric PLL            top and the core side of each partition
+``clk_stk_full_N`` 1.250 ns stack controller N  rate mux of port N
+``clk_stk_red_N``  1.6667 ns stack controller N rate mux of port N
+``clk_reg``    5.000 ns   board management      register block
+``clk_scan``   10.000 ns  tester                every scan flop in shift
+============== ========== ===================== ==========================================
+
+All clocks are asynchronous to each other, apart from the two clocks of one
+stack, which the rate mux makes exclusive. Every crossing goes through a
+synchronizer, a Gray-coded FIFO pointer or a handshake whose data is held
+stable. Each crossing is bounded by one period of its destination clock with
+``set_max_delay -ignore_clock_latency``, and its hold check is cut. Ports set
+to different rates add no timed path.
+
+Rate mux
+~~~~~~~~
+
+The rate mux of a partition has an enable synchronizer on each source clock.
+The two are cross-coupled, so that one branch is off before the other starts.
+An integrated clock gate on each branch passes its clock, and the two outputs
+are ORed. The stack-side tree is built once, behind the mux and the test
+clock mux, and must meet skew in both rate modes. A rate change follows the
+sequence in the interface document. No output pulse is shorter than 625 ps,
+half of the faster period.
+
+Test clocks
+~~~~~~~~~~~
+
+Each tree has a test clock mux at its root that selects ``clk_scan`` when
+``test_mode`` is high: the top's ``clk_core`` and ``clk_reg`` trees, and each
+partition's stack tree after the rate mux. The partition's ``clk_core`` pin
+therefore carries the scan clock in ``scan_shift``. The rate mux's
+synchronizers stay on their source clocks and are left out of the chains.
+
+Modes
+~~~~~
+
+================ =====================================================================
+Mode             Case analysis
+================ =====================================================================
+``func_full``    reduced-rate gate enable of every partition at 0
+``func_reduced`` full-rate gate enable of every partition at 0
+``scan_shift``   ``test_mode`` and ``scan_en`` at 1
+================ =====================================================================
+
+The enabled gate is never forced to 1, because the timer passes no clock edge
+through an integrated clock gate whose enable is held at 1. The flow's own
+constraints leave ``scan_en`` and ``test_mode`` free, so that placement and
+hold repair see the registers behind clock gates and the shift paths.
+
+Resets
+------
+
+Every domain has its own reset synchronizer, which asserts at once and
+releases on the second edge. Flip-flops reset synchronously, apart from the
+synchronizers, because ASAP7's scan flops have no asynchronous reset. Only
+control state is reset. Every valid and ready output is also gated by its
+domain's raw reset, so that no port takes a transfer from the first instant of
+a reset.
+
+Each piece of state has one owning domain. The rate of port N is owned by
+that port's stack side and is reset to full rate by ``rst_stk_n_N`` alone,
+because the controller's own reset restarts its interface at full rate. The
+retired mask, the retiring stack and the walk's progress are owned by the
+walker and mirrored in the register block. After a reset of one of those two
+domains alone, that domain reloads them from the other. The effects of each
+reset are listed in the interface document.
+
+Scan
+----
+
+Chains never cross a clock tree, so no lockup latch is needed. Each partition
+has one core-side chain and one stack-side chain. The top has four core
+chains and one register chain. Each chain has its own ``scan_in`` and
+``scan_out`` bit at the top. Clock gates take ``scan_en`` on their test
+enable. No chain ends on a synchronizer's first stage. Flops are swapped for
+scan flops after the floorplan and stitched by location after the first
+global placement. ASAP7's scan flop has only an inverted output, so each
+chain inverts at every stage.
+
+Floorplan
+---------
+
+The outline is an L with a bounding box of about 2:1. The column router fills
+the northeast notch, about a third of the box. A partition's footprint is its
+cell area over 0.60. The top's area is the L less the partition footprints,
+and its cell and SRAM area over that is 0.52. The box is then 1.5 times the L.
+
+================ ===============================================================
+Region           Holds
+================ ===============================================================
+South leg        eight partitions in stack order from west to east, channels of about 4 um, and a strip along their north edges for dispatch, merge, walker and register block
+Northwest leg    the four SRAMs with the ingress, remap, hold check and hold buffer logic at their pins
+Notch            column router, outside the block
+================ ===============================================================
+
+Stack pins sit on the south edge, each port's group under its own partition
+with its two clock pins in the middle of the group. Fabric request pins sit on
+the notch's west edge next to ingress, and fabric response pins on the
+notch's south edge near the inner corner, where the merge stages end.
+``clk_core`` enters at the inner corner. The register port, ``clk_reg``,
+``clk_scan``, ``scan_en``, ``test_mode`` and the scan data pins sit on the west
+edge. The SRAMs have their pins on one edge and are turned so that the pins
+face the logic that they serve.
+
+Inside a partition the core side is in the north half with its pins on the
+north edge, the FIFOs in the middle, and the stack side in the south half with
+the rate mux between the two stack clock pins.
+
+Partitions route on M1 to M5, and their power pins are on M5. The top routes
+signals up to M7 and crosses the partitions on M6 and M7. M8 and M9 carry only
+power.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared as 1.0% inside a partition and
+2.0% at the top, because the two drops add. The top's drop is measured from
+feed points on M9 at a pitch of about 50 um for each rail, as under a bump
+array, rather than from every strap. Each 256 x 64 and 64 x 256 SRAM is taken
+at 3 mW and the 128 x 64 register file at 1.5 mW.
+
+Margins
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, setup
+uncertainty of 3% of the period and hold uncertainty of 10 ps.
+
+================== ========== ============ =================== =====================================
+Interface          Period     Outside      Setup uncertainty   Left inside the block
+================== ========== ============ =================== =====================================
+Stack, full rate   1250 ps    690 ps       37.5 ps             522 ps
+Stack, reduced     1667 ps    915 ps       50 ps               702 ps
+Fabric             1000 ps    350 ps       30 ps               620 ps
+Register port      5000 ps    2500 ps      150 ps              2350 ps
+================== ========== ============ =================== =====================================
+
+Stack budgets count from the stack clock's edge at the block pin. A stack
+output therefore leaves 522 ps for the tree's insertion delay and the flop's
+clock-to-output, so the output registers sit at the pins and the stack tree's
+insertion stays near 350 ps or less. Stack inputs may change at the pin edge,
+so their hold needs about one insertion delay of delay cells, which the 825 ps
+of setup room on those inputs allows. Fabric and register budgets count from
+the mean clock arrival at the registers.
+
+FIFO depth
+~~~~~~~~~~
+
+A port's share of the slice's traffic is one request every 16 ns. The port
+can move one request every 5 ns at full rate and every 6.7 ns at reduced
+rate. The write-data FIFO is the deepest user: the stack side reads one entry
+every two stack cycles, and the round trip of a pointer (write, two stages of
+synchronizer, read, two stages back) is about 7.8 ns at full rate and 9.7 ns
+at reduced rate. During the round trip the stack side drains at most four
+entries, and a burst of two requests adds four. Eight entries therefore keep
+the stack side busy at both rates without stalling the core side. The depth is
+set to 8 in the range of 6 to 12 that the architects accept.
+
+Input buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit's round trip is about five cycles: dispatch spends it at edge 5, the
+request leaves the input buffer at edge 7, and the returned pulse is
+registered at both levels. At one request every two cycles a single port
+needs three credits to take a stream, so the input buffer holds four.
