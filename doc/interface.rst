@@ -79,9 +79,10 @@ Ingress takes the beat after a first beat as the second beat whatever its
 any beat with ``fab_req_last`` high, so the second beat of a request whose first
 beat was lost to a core reset is dropped and never starts a request.
 
-``fab_req_ready`` is low during ``rst_core_n``, while the remap table is filled
-after it (256 cycles and a few more), and whenever the pipeline behind ingress
-is stalled.
+``fab_req_ready`` is low during ``rst_core_n``, while the walker fetches the
+retirement state from the register domain and fills the remap table after it
+(about 290 cycles with ``clk_reg`` at 5 ns), and whenever the pipeline behind
+ingress is stalled.
 
 Fabric response
 ~~~~~~~~~~~~~~~
@@ -171,8 +172,9 @@ The handshake has four phases on ``clk_reg``. You raise ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block raises
 ``reg_ack`` when the access is done, you drop ``reg_req``, and the block drops
 ``reg_ack``. The inputs must stay stable while ``reg_req`` is high. An access
-takes fewer than 16 ``clk_reg`` cycles. A read of an unused address returns
-zero, and a write to one has no effect.
+takes fewer than 16 ``clk_reg`` cycles, including the first access after
+``rst_reg_n``, which waits while the registers reload. A read of an unused
+address returns zero, and a write to one has no effect.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -206,16 +208,23 @@ Offset      Name             Access Fields
 =========== ================ ====== ===========================================================
 
 A write to ``RATE_SEL`` starts a rate change on every port whose new bit
-differs from its current rate. A port changes rate only when told to, so
-``RATE_SEL`` after a register reset reads the rates that the ports run at.
-``RATE_STATUS`` follows the ports within about 20 ``clk_reg`` cycles.
+differs from its current rate in ``RATE_STATUS``. A write while an earlier
+change is still being handed to the ports is acknowledged once that hand-over
+ends, and the last value written wins. A port changes rate only when told to,
+so ``RATE_SEL`` after a register reset reads the rates that the ports run at.
+After ``rst_stk_n_N`` port N runs at full rate and ``RATE_SEL`` keeps its bit,
+so writing the same value again starts the change again. ``RATE_STATUS``
+follows the ports within about 20 ``clk_reg`` cycles.
 
 A write to ``RETIRE`` with bit 31 set retires the stack in bits 2:0. It is
 refused, with ``WALK_STATUS[1]`` set and nothing else changed, when a walk is
 busy, when the stack is already retired, or when it is the last stack that is
 not retired. An accepted command clears ``WALK_STATUS[1]`` and sets ``busy``
 until every group that mapped to the stack has moved. The stack's bit in
-``RETIRED`` is set when the walk ends.
+``RETIRED`` is set when the walk ends. ``RETIRE`` reads the stack of the
+pending or last command, and 0 before any. ``WALK_STATUS[27:16]`` is the group
+that the walk has reached (every lower group has moved), a few cycles late,
+and reads ``0xFFF`` once a walk has ended.
 
 Operation
 ---------
@@ -326,10 +335,20 @@ effects.
    mask, the retiring stack and the walk's progress from the core domain and
    the ports, so no port changes rate and no retirement is lost.
 
+Each reset must stay low for at least 16 ``clk_core`` cycles and for at least
+4 edges of the stack clock that runs. Both clocks of stack N must run while
+``rst_stk_n_N`` is low. Shorter resets can leave one side of a FIFO out of
+reset before the other side's pointer reset has crossed.
+
+The stack side of port N leaves reset on the second edge of its stack clock
+after ``rst_stk_n_N`` rises. The core side sees this about three core cycles
+later, and a request that reaches the port before then still completes with
+``fab_rsp_err``.
+
 The first access after a reset ends is served normally: a request in the first
 cycle that ``fab_req_ready`` is high, a register access in the first cycle
 after ``rst_reg_n`` rises, and a command in the first stack clock cycle after
-``rst_stk_n_N`` rises.
+the stack side of port N has left reset.
 
 Port partition boundary
 -----------------------
@@ -381,5 +400,14 @@ request only with a credit for that port, and the port pulses
 ``rst_core_n`` the credit counts are zero, and each port pulses
 ``core_req_credit`` four times once it can take requests. ``drain_busy`` is
 registered and answers the ``drain_group`` of two cycles before. It is high
-while a request to that group is in the input buffer, in the FIFOs or waiting
-for its response (the tracker).
+while a request to that group is in the input register, the input buffer, the
+FIFOs or waiting for its response (the tracker), including a request waiting
+for its error response. The walker takes the group as drained after four
+consecutive cycles with ``drain_busy`` low and no request to the group in the
+hold check's output or either dispatch stage.
+
+A port returns the credit of a request when its command enters the command
+FIFO and it takes the lowest free tag. A write enters only with two free
+write-data entries. A read's first response beat leaves only after all four
+stack beats have arrived, so a stack reset never splits a read's response.
+A port leaves one idle core cycle between two responses.

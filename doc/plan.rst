@@ -260,13 +260,20 @@ FIFO depth
 
 A port's share of the slice's traffic is one request every 16 ns. The port
 can move one request every 5 ns at full rate and every 6.7 ns at reduced
-rate. The write-data FIFO is the deepest user: the stack side reads one entry
-every two stack cycles, and the round trip of a pointer (write, two stages of
-synchronizer, read, two stages back) is about 7.8 ns at full rate and 9.7 ns
-at reduced rate. During the round trip the stack side drains at most four
-entries, and a burst of two requests adds four. Eight entries therefore keep
-the stack side busy at both rates without stalling the core side. The depth is
-set to 8 in the range of 6 to 12 that the architects accept.
+rate, so a port can take up to three times its share. The write-data FIFO is
+the deepest user, with two entries for each request. The stack side reads one
+entry every two stack cycles. The round trip of a pointer (write, two stages
+of synchronizer, read, two stages back) is about 7.8 ns at full rate, in which
+the stack side drains 3.1 entries, and about 9 ns at reduced rate, in which it
+drains 2.7. A depth of 6 covers the round trip and one whole request in
+flight at both rates (5.1 and 4.7 entries), so the stack side never waits on
+the core side while requests are queued.
+
+The depth was set after the first synthesis, at the value in the range of 6
+to 12 that the architects accept which brings the partition nearest its
+estimate of 23,000 cells. At depth 8 the partition had about 30,900 cells and
+at depth 6 about 26,700 (the synthesis runs of the trial netlist in the run
+records). No logic is added to reach a size.
 
 Input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Stack port partition
 
 module ssu_port #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         clk_stk_full,
