@@ -19,3 +19,34 @@ module ICGx1_ASAP7_75t_L (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module INVx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module OR2x2_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule

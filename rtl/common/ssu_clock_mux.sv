@@ -7,6 +7,20 @@ module ssu_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = test_mode ? clk_scan : clk_func;
+  logic test_mode_n;
+
+  // Build from kit cells so synthesis cannot merge the select into other logic
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(clk_func),
+    .A2(test_mode_n),
+    .B1(clk_scan),
+    .B2(test_mode),
+    .Y(clk_out)
+  );
 
 endmodule

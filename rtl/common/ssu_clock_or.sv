@@ -6,6 +6,10 @@ module ssu_clock_or (
   output logic clk_out
 );
 
-  assign clk_out = clk_a | clk_b;
+  OR2x2_ASAP7_75t_L u_or (
+    .A(clk_a),
+    .B(clk_b),
+    .Y(clk_out)
+  );
 
 endmodule
