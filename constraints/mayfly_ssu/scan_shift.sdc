@@ -1,0 +1,62 @@
+# Mayfly-SSU top level, scan shift
+
+# Clocks
+# The test muxes put the scan clock on the core and register trees. The
+# stack clocks still run each partition's rate mux synchronizers.
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+for {set port 0} {$port < 8} {incr port} {
+  create_clock -name clk_stk_full_$port -period 1250 [get_ports clk_stk_full_$port]
+  create_clock -name clk_stk_red_$port -period 1666.7 [get_ports clk_stk_red_$port]
+}
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -setup 37.5 [get_clocks clk_stk_full_*]
+set_clock_uncertainty -setup 50 [get_clocks clk_stk_red_*]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+# Select the scan clock on every tree and shift through the chains
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# Hold the functional core and register clocks still, since the test muxes
+# take the scan clock in their place
+set_case_analysis 0 [get_ports {clk_core clk_reg}]
+# Keep every reset released while the tester shifts
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n rst_stk_n_*}]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# Widen the derate on the SRAMs, which have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeregfile_128x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every data port against the scan clock
+set scan_clock [at_mean_arrival clk_scan]
+set data_inputs [get_ports -filter "direction == input" {fab_* reg_* stk* scan_in*}]
+set data_outputs [all_outputs]
+set_input_delay {*}$scan_clock -max 4000 $data_inputs
+set_input_delay {*}$scan_clock -min 0 $data_inputs
+set_output_delay {*}$scan_clock -max 4000 $data_outputs
+set_output_delay {*}$scan_clock -min 0 $data_outputs
+
+# Stack and scan clocks of each partition
+# The partition's view times its stack pins against both branch clocks and
+# the scan clock, of which only one runs its stack side at a time. Bound the
+# paths between them by one period of the receiving clock, at most the top's
+# longest crossing bound, and check hold only within one clock.
+for {set port 0} {$port < 8} {incr port} {
+  set full clk_stk_full_$port
+  set reduced clk_stk_red_$port
+  set_max_delay 1250 -ignore_clock_latency -from [get_clocks [list $reduced clk_scan]] -to [get_clocks $full]
+  set_false_path -hold -from [get_clocks [list $reduced clk_scan]] -to [get_clocks $full]
+  set_max_delay 1666.7 -ignore_clock_latency -from [get_clocks [list $full clk_scan]] -to [get_clocks $reduced]
+  set_false_path -hold -from [get_clocks [list $full clk_scan]] -to [get_clocks $reduced]
+  set_max_delay 5000 -ignore_clock_latency -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
+  set_false_path -hold -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
+}

@@ -1,0 +1,95 @@
+# Port partition, layout flow
+
+# Clocks
+# The stack side takes its clock behind the rate mux, so each gated branch
+# gets a clock of its own there. The scan clock reaches both trees, so
+# placement and hold repair see every mode at once.
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_stk_full -period 1250 [get_ports clk_stk_full]
+create_clock -name clk_stk_red -period 1666.7 [get_ports clk_stk_red]
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+# The top drives the scan clock into clk_core too. A clock of its own there
+# keeps the partition's timing view from relating core-side pins to clk_scan.
+create_clock -name clk_scan_core -period 10000 -add [get_ports clk_core]
+# Name each branch at its clock gate output, so that the two branches can be
+# kept apart behind the rate mux while their synchronizers stay timed.
+create_generated_clock -name clk_stk_full_gated -source [get_ports clk_stk_full] -divide_by 1 [get_pins {u_rate_mux.u_gate_full.u_icg/GCLK}]
+create_generated_clock -name clk_stk_red_gated -source [get_ports clk_stk_red] -divide_by 1 [get_pins {u_rate_mux.u_gate_red.u_icg/GCLK}]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup 37.5 [get_clocks {clk_stk_full clk_stk_full_gated}]
+set_clock_uncertainty -setup 50 [get_clocks {clk_stk_red clk_stk_red_gated}]
+set_clock_uncertainty -setup 300 [get_clocks {clk_scan clk_scan_core}]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Core side
+set core_clock [at_mean_arrival clk_core]
+set core_inputs [get_ports -filter "direction == input" {core_* drain_* rate_*}]
+set core_outputs [get_ports -filter "direction == output" {core_* drain_* flush_* rate_*}]
+set_input_delay {*}$core_clock -max 500 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 500 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Stack side, against either branch of the stack clock
+set stack_inputs [get_ports -filter "direction == input" stk_*]
+set stack_outputs [get_ports -filter "direction == output" stk_*]
+set_input_delay -clock clk_stk_full_gated -max 690 $stack_inputs
+set_input_delay -clock clk_stk_full_gated -min 0 $stack_inputs
+set_input_delay -clock clk_stk_red_gated -max 915 -add_delay $stack_inputs
+set_input_delay -clock clk_stk_red_gated -min 0 -add_delay $stack_inputs
+set_output_delay -clock clk_stk_full_gated -max 690 $stack_outputs
+set_output_delay -clock clk_stk_full_gated -min 0 $stack_outputs
+set_output_delay -clock clk_stk_red_gated -max 915 -add_delay $stack_outputs
+set_output_delay -clock clk_stk_red_gated -min 0 -add_delay $stack_outputs
+
+# Scan ports
+set scan_clock [at_mean_arrival clk_scan]
+set_input_delay {*}$scan_clock -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+
+# Resets
+# Bound each raw reset by one period of the fastest clock it reaches, and
+# drop its hold check, because it is asserted at any time.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_stk_n]
+set_false_path -hold -from [get_ports rst_stk_n]
+# The raw stack reset also gates the stack-side valid and ready outputs,
+# which the controller takes one stack period later.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_stk_n] -to $stack_outputs
+
+# Exclusive clocks
+# Only one branch of the rate mux runs at a time, and the two meet only at
+# its output.
+set_clock_groups -physically_exclusive -group clk_stk_full_gated -group clk_stk_red_gated
+# The test muxes select the scan clock or the functional clocks, and the scan
+# clock never runs in functional use, so no path joins them.
+set_clock_groups -logically_exclusive -group {clk_scan clk_scan_core} -group {clk_core clk_stk_full_gated clk_stk_red_gated}
+
+# Crossings
+# FIFO pointers, FIFO words, handshake and branch enable synchronizers, each
+# bounded by one period of the receiving clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_stk_full_gated clk_stk_red_gated}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks {clk_stk_full_gated clk_stk_red_gated}] -to [get_clocks clk_core]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk_core clk_stk_red}] -to [get_clocks clk_stk_full_gated]
+set_false_path -hold -from [get_clocks {clk_core clk_stk_red}] -to [get_clocks clk_stk_full_gated]
+set_max_delay 1666.7 -ignore_clock_latency -from [get_clocks {clk_core clk_stk_full}] -to [get_clocks clk_stk_red_gated]
+set_false_path -hold -from [get_clocks {clk_core clk_stk_full}] -to [get_clocks clk_stk_red_gated]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk_stk_red clk_stk_red_gated clk_scan}] -to [get_clocks clk_stk_full]
+set_false_path -hold -from [get_clocks {clk_stk_red clk_stk_red_gated clk_scan}] -to [get_clocks clk_stk_full]
+set_max_delay 1666.7 -ignore_clock_latency -from [get_clocks {clk_stk_full clk_stk_full_gated clk_scan}] -to [get_clocks clk_stk_red]
+set_false_path -hold -from [get_clocks {clk_stk_full clk_stk_full_gated clk_scan}] -to [get_clocks clk_stk_red]
+set_max_delay 1666.7 -ignore_clock_latency -from [get_clocks {clk_stk_full clk_stk_red}] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks {clk_stk_full clk_stk_red}] -to [get_clocks clk_scan]

@@ -1,0 +1,115 @@
+include = "signoff/ssu_port.limits.toml"
+design = "designs/ssu_port.json"
+
+[files]
+synth = "build/synth/ssu_port/synth.v"
+def = "build/layout/ssu_port/final.def"
+gds = "build/layout/ssu_port/final.gds"
+
+# Port budgets
+# The core-side pins meet the top's dispatch and merge registers up to about
+# 400 um away. Their clock-to-output and a buffered wire of that length take
+# about 350 ps at the slow corner, so the top gets 500 ps of the core cycle
+# and the partition 470 ps after setup uncertainty. The stack pins are the
+# top's own stack pins.
+[[timing.port]]
+name = ["core_*", "drain_*", "flush_*", "rate_*"]
+modes = ["func_full", "func_reduced"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = ["stk_*"]
+modes = ["func_full"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+against = "pin"
+
+[[timing.port]]
+name = ["stk_*"]
+modes = ["func_reduced"]
+input_ns = [0.0, 0.915]
+output_ns = [0.0, 0.915]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func_full"
+sdc = ["constraints/ssu_port/func_full.sdc"]
+
+[[mode]]
+name = "func_reduced"
+sdc = ["constraints/ssu_port/func_reduced.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/ssu_port/scan_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched at layout"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_stk_n"]
+modes = ["func_full", "func_reduced"]
+reason = "raw resets from outside pins, asserted at any time and released through reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_core_n", "rst_stk_n"]
+modes = ["scan_shift"]
+reason = "the tester holds every reset released while it shifts"
+
+# FIFO pointers and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_*_fifo.write_gray_q", "u_*_fifo.read_gray_q"]
+reason = "Gray pointers of the asynchronous FIFOs, one bit changing at each step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_*_fifo.storage*"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+# Handshakes between the core and stack sides
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_toggle_q", "rate_target_q", "u_stack.seen_q", "u_stack.busy_q", "u_stack.running_q", "u_stack.rate_q", "u_stack.clean_q"]
+gated_by = ["u_core_up_sync.q"]
+reason = "rate request toggle and target, and the stack side's rate, run and clean status, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_up_sync.q"]
+gated_by = ["u_stack.clean_q"]
+reason = "the stack side's view of the core reset, which qualifies its clean report on the way back"
+
+# Rate mux
+[[crossing]]
+scheme = "static"
+from = ["u_rate_mux.u_reduced_enable_sync.q"]
+to = ["u_stack.rate_q"]
+reason = "the reduced-rate branch enable is low and steady whenever the full-rate branch clocks the stack side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.u_full_enable_sync.q", "u_rate_mux.u_reduced_enable_sync.q", "u_stack.select_q"]
+gated_by = ["u_stack.select_q"]
+reason = "branch enables of the glitch-free rate mux, each synchronized into its own source clock behind the select"
