@@ -17,7 +17,9 @@ it and the beat's fields stable until the transfer. Ready can change at any
 time. Every reset is active low, is asserted asynchronously and is released
 synchronously inside the block. A valid or ready output of the block is low
 from the instant its domain's reset is asserted until the reset has been
-released.
+released. Every other control output (``last``, ``err``, ``rate``, ``ack``) is known
+once its domain's reset has acted. ``reg_rdata`` is only valid while
+``reg_ack`` is high.
 
 A line address (``addr``) names one 64-byte line. Its set group is the XOR
 fold of the address to 12 bits::

@@ -223,9 +223,17 @@ module ssu_port_stack #(
     end
   end
 
+  // Reset the last flag, which the pin shows even while wr_valid is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_last_q <= 1'b0;
+    end else if (data_load) begin
+      data_last_q <= (beat_q == 2'd3);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (data_load) begin
-      data_last_q <= (beat_q == 2'd3);
       data_q <= next_data;
       strobe_q <= next_strobe;
     end
