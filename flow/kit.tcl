@@ -1,0 +1,167 @@
+# Kit views and common setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source $::env(FLOW_DIR)/$level/settings.tcl
+
+# Pick the corner of this session
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+# Name the views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $threshold_flavors {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $sram_macros {
+  lappend macro_lefs $platform/lef/$macro.lef
+  lappend macro_libs $platform/lib/NLDM/$macro.lib
+}
+foreach hard_block $hard_blocks {
+  lappend macro_lefs $::env(BLOCK_VIEWS)/$hard_block.lef
+  lappend macro_libs $::env(BLOCK_VIEWS)/${hard_block}_$corner.lib
+}
+
+# Read the cell libraries of this corner
+set vt_names {L LVT SL SLVT}
+foreach vt $threshold_flavors {
+  set name [dict get $vt_names $vt]
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner_tag}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner_tag}_nldm_220123.lib
+}
+
+# Read the port driver's library, which the constraints name
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_220122.lib.gz
+
+# Read the macros' views; the SRAMs have one typical view for every corner
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# Stop on constraints that match nothing
+proc read_constraints {sdc log} {
+  log_begin $log
+  read_sdc $sdc
+  log_end
+  set misses {}
+  set file [open $log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match {*WARNING*not found*} $line]} {
+      lappend misses $line
+    }
+  }
+  close $file
+  if {[llength $misses] > 0} {
+    puts [join $misses "\n"]
+    error "[llength $misses] constraints in $sdc match nothing"
+  }
+}
+
+# Stop on endpoints that no constraint reaches
+proc check_endpoints {log} {
+  log_begin $log
+  check_setup -verbose -unconstrained_endpoints
+  log_end
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
+    puts $text
+    error "$count endpoints are unconstrained"
+  }
+}
+
+# Stop on a supply pin without a net, or a grid in pieces; before
+# legalization the cells are not yet on the rails, so only the grid is traced
+proc check_supplies {{legal 1}} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+  set option [expr {$legal ? {} : {-floorplanning}}]
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::build/reports/grid_$net.rpt {*}$option
+  }
+}
+
+# Stop on a macro that is not fixed, off the grid, outside the die or on another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set macros {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "macro $name lies outside the die"
+      incr faults
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macro $name overlaps [$other getName]"
+        incr faults
+      }
+    }
+    lappend macros $inst
+  }
+  if {$faults > 0} {
+    error "$faults macro placement faults"
+  }
+  puts "Macros: [llength $macros] fixed and legal"
+}
+
+# Sum the standard cell area in um2, each flop counted as its scan twin
+proc scanned_cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^([^_]+)(_.*)$} [$master getName] -> base suffix] &&
+        [dict exists $::scan_flop_map $base]} {
+      set master [[ord::get_db] findMaster [dict get $::scan_flop_map $base]$suffix]
+      incr flops
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [list $area $flops]
+}

@@ -1,0 +1,104 @@
+# Layout stages of both levels
+
+ifndef PNR
+include tools/pnr.mk
+endif
+
+LAYOUT := build/layout
+LAYOUT_LEVELS := ssu_port mayfly_ssu
+NETLIST_ssu_port ?= build/synth/ssu_port/synth.v
+NETLIST_mayfly_ssu ?= build/synth/mayfly_ssu/synth.v
+SDC_ssu_port ?= constraints/ssu_port/flow.sdc
+SDC_mayfly_ssu ?= constraints/mayfly_ssu/flow.sdc
+PORT_VIEWS := $(LAYOUT)/ssu_port/abstract
+PORT_CORNERS := slow typical fast
+
+# Content stamps: a stamp is rewritten only when its file's content changes,
+# so a stage runs again only for a real change in one of its inputs
+sums = $(patsubst %,$(LAYOUT)/sums/%.sha256,$(1))
+
+$(LAYOUT)/sums/%.sha256: % FORCE_LAYOUT_SUM
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE_LAYOUT_SUM
+FORCE_LAYOUT_SUM:
+
+# Run one stage: level, script, input database
+define run_stage
+	@mkdir -p $(LAYOUT)/$(1)/logs $(LAYOUT)/$(1)/reports
+	@echo "layout $(1): $(notdir $(basename $@))"
+	@start=$$(date +%s); \
+	LEVEL=$(1) FLOW_DIR=flow BUILD=$(LAYOUT)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+	IN_DB=$(3) OUT_DB=$@ BLOCK_VIEWS=$(PORT_VIEWS) $(4) \
+	$(PNR) $(PNR_FLAGS) $(2) > $(LAYOUT)/$(1)/logs/$(notdir $(basename $@)).log 2>&1; \
+	status=$$?; \
+	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s, exit $$status" >> $(LAYOUT)/$(1)/logs/run_times.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(LAYOUT)/$(1)/logs/$(notdir $(basename $@)).log; exit $$status; fi
+endef
+
+# Stages of one level
+define layout_stages
+$(LAYOUT)/$(1)/1_floorplan.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(NETLIST_$(1)) $(SDC_$(1)) $(2))
+	$$(call run_stage,$(1),flow/$(1)/floorplan.tcl,)
+
+$(LAYOUT)/$(1)/2_power_grid.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/$(1)/power_grid.tcl $(LAYOUT)/$(1)/1_floorplan.odb $(2))
+	$$(call run_stage,$(1),flow/$(1)/power_grid.tcl,$(LAYOUT)/$(1)/1_floorplan.odb)
+
+$(LAYOUT)/$(1)/3_scan_swap.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/scan_swap.tcl $(LAYOUT)/$(1)/2_power_grid.odb $(2))
+	$$(call run_stage,$(1),flow/scan_swap.tcl,$(LAYOUT)/$(1)/2_power_grid.odb)
+
+$(LAYOUT)/$(1)/4_global_place.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/global_place.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/3_scan_swap.odb $(2))
+	$$(call run_stage,$(1),flow/global_place.tcl,$(LAYOUT)/$(1)/3_scan_swap.odb)
+
+$(LAYOUT)/$(1)/5_scan_stitch.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/scan_stitch.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/4_global_place.odb $(2))
+	$$(call run_stage,$(1),flow/scan_stitch.tcl,$(LAYOUT)/$(1)/4_global_place.odb)
+
+$(LAYOUT)/$(1)/6_detail_place.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/detail_place.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/5_scan_stitch.odb $(2))
+	$$(call run_stage,$(1),flow/detail_place.tcl,$(LAYOUT)/$(1)/5_scan_stitch.odb)
+
+endef
+
+$(eval $(call layout_stages,ssu_port,))
+$(eval $(call layout_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib))
+
+.PHONY: global-place-port global-place-top layout-port layout-top
+global-place-port: $(LAYOUT)/ssu_port/4_global_place.odb
+global-place-top: $(LAYOUT)/mayfly_ssu/4_global_place.odb
+layout-port: $(LAYOUT)/ssu_port/6_detail_place.odb
+layout-top: $(LAYOUT)/mayfly_ssu/6_detail_place.odb
+
+# Partition abstract: timing views are written one corner to a session,
+# from constraints without the port driving cells
+$(PORT_VIEWS)/abstract.sdc: $(call sums,$(SDC_ssu_port))
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $(SDC_ssu_port) > $@
+
+$(PORT_VIEWS)/ssu_port.lef: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(LAYOUT)/ssu_port/6_detail_place.odb)
+	@mkdir -p $(dir $@)
+	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/6_detail_place.odb,OUT_LEF=$@)
+
+$(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ssu_port_$(corner).lib): $(PORT_VIEWS)/ssu_port_%.lib: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(PORT_VIEWS)/abstract.sdc $(LAYOUT)/ssu_port/6_detail_place.odb)
+	@mkdir -p $(dir $@)
+	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/6_detail_place.odb,CORNER=$* OUT_LIB=$@ VIEW_SDC=$(PORT_VIEWS)/abstract.sdc)
+
+.PHONY: views
+views: $(PORT_VIEWS)/ssu_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ssu_port_$(corner).lib)
+
+# Floorplan and scan check, and pictures
+$(LAYOUT)/%/floorplan_check.txt: $(LAYOUT)/%/6_detail_place.odb scripts/check_floorplan.py flow/%/settings.tcl
+	python3 scripts/check_floorplan.py --level $* --def $(LAYOUT)/$*/6_detail_place.def \
+	  $(if $(filter mayfly_ssu,$*),--block-lef $(PORT_VIEWS)/ssu_port.lef) | tee $@.new
+	mv $@.new $@
+
+$(LAYOUT)/%/placed.png: $(LAYOUT)/%/6_detail_place.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/$*/6_detail_place.def PICTURE=$@ \
+	  BLOCK_LEFS="$(if $(filter mayfly_ssu,$*),$(PORT_VIEWS)/ssu_port.lef)" \
+	  openroad -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
+
+.PHONY: check-floorplan check-floorplan-port check-floorplan-top layout-pictures
+check-floorplan-port: $(LAYOUT)/ssu_port/floorplan_check.txt
+check-floorplan-top: $(LAYOUT)/mayfly_ssu/floorplan_check.txt
+check-floorplan: check-floorplan-port check-floorplan-top
+layout-pictures: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT)/$(level)/placed.png)

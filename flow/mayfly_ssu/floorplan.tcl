@@ -1,0 +1,193 @@
+# Top level floorplan
+
+source $::env(FLOW_DIR)/kit.tcl
+
+# Read the netlist with the SRAM and partition views
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints $::env(SDC) $build/logs/floorplan_sdc.log
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Find the partitions in stack order and the SRAMs
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $hard_blocks} {
+    lappend partitions [$inst getName]
+  } elseif {$master in $sram_macros} {
+    lappend srams $inst
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set count [llength $partitions]
+
+# Sum the areas that the top's utilization counts
+lassign [scanned_cell_area] cell_area flop_count
+set sram_area 0.0
+foreach inst $srams {
+  set master [$inst getMaster]
+  set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set partition_area [expr {$count * $partition_width * $partition_height}]
+set own_area [expr {($cell_area + $sram_area) / $utilization_target}]
+puts [format "Own cells %.1f um2 with %d flops as scan flops, SRAMs %.1f um2, at %.0f%%: %.1f um2" \
+  $cell_area $flop_count $sram_area [expr {100 * $utilization_target}] $own_area]
+puts [format "Partitions %d of %.3f x %.3f um: %.1f um2" $count $partition_width $partition_height $partition_area]
+
+# Derive the L: the south leg holds the partitions in a row with the strip
+# above them, and the northwest leg takes the rest of the top's area
+set box_width [expr {$count * $partition_width + ($count - 1) * $partition_channel + 2 * $edge_margin}]
+set box_height [expr {round($box_width * $box_aspect / $grid_y) * $grid_y}]
+set strip_bottom [expr {$edge_margin + $partition_height}]
+set strip_top [snap [expr {$strip_bottom + $strip_height}] $grid_y]
+set leg_height [expr {$box_height - $strip_top}]
+set l_area [expr {$partition_area + $own_area}]
+set leg_width [snap [expr {($l_area - $box_width * $strip_top) / $leg_height}] $grid_x]
+set outline_area [expr {$box_width * $strip_top + $leg_width * $leg_height}]
+set notch [expr {1.0 - $outline_area / ($box_width * $box_height)}]
+puts [format "Box %.3f x %.3f um, L %.1f um2, notch %.1f%% of the box" \
+  $box_width $box_height $outline_area [expr {100 * $notch}]]
+puts [format "South leg %.3f um high with the strip from %.3f, northwest leg %.3f x %.3f um" \
+  $strip_top $strip_bottom $leg_width $leg_height]
+
+# Make the L-shaped die and core, rows and tracks
+set die [list 0 0 $box_width 0 $box_width $strip_top $leg_width $strip_top \
+  $leg_width $box_height 0 $box_height]
+set inner_right [expr {$box_width - $core_margin}]
+set inner_top [expr {$box_height - $core_margin}]
+set core [list $core_margin $core_margin $inner_right $core_margin \
+  $inner_right [expr {$strip_top - $core_margin}] [expr {$leg_width - $core_margin}] [expr {$strip_top - $core_margin}] \
+  [expr {$leg_width - $core_margin}] $inner_top $core_margin $inner_top]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the partitions in a row on the south leg, port 0 to the west
+set x $edge_margin
+foreach name $partitions {
+  place_macro -macro_name $name -location [list $x $edge_margin] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  set x [expr {$x + $partition_width + $partition_channel}]
+}
+
+# Stack the SRAMs in columns above the strip, pins facing east; SRAMs of a
+# column abut, as no rows or pins lie between them
+set column_x $edge_margin
+foreach column [lsort -unique [dict values $sram_columns]] {
+  set y [expr {$strip_top + $macro_halo}]
+  set width 0.0
+  foreach {sram_master sram_column} $sram_columns {
+    if {$sram_column != $column} {
+      continue
+    }
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+      set master [$inst getMaster]
+      if {[$master getName] ne $sram_master} {
+        continue
+      }
+      set y [snap $y $macro_grid_y]
+      place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $sram_orientation -exact
+      $inst setPlacementStatus FIRM
+      set width [expr {max($width, [microns [$master getWidth]])}]
+      set y [expr {$y + [microns [$master getHeight]]}]
+      if {$y > $box_height - $core_margin} {
+        error "SRAM column $column is taller than the northwest leg"
+      }
+    }
+  }
+  set column_x [snap [expr {$column_x + $width + $sram_column_gap}] $grid_x]
+}
+if {$column_x > $leg_width} {
+  error [format "SRAM columns need %.3f um, wider than the northwest leg" $column_x]
+}
+check_macros
+
+# Fix the stack clock pins of each port straight under the partition's own
+foreach name $partitions {
+  set inst [$block findInst $name]
+  regexp {(\d+)$} $name -> port
+  lassign [$inst getLocation] inst_x
+  foreach {pin top_pin} [list clk_stk_full clk_stk_full_$port clk_stk_red clk_stk_red_$port] {
+    set shape [[$partition_master findMTerm $pin] getBBox]
+    set pin_x [microns [expr {$inst_x + ([$shape xMin] + [$shape xMax]) / 2}]]
+    place_pin -pin_name $top_pin -layer M5 -location [list $pin_x 0] -force_to_die_boundary
+  }
+  set ports {}
+  foreach port_pin [get_ports [list stk${port}_* rst_stk_n_$port]] {
+    lappend ports [get_full_name $port_pin]
+  }
+  set x1 [microns $inst_x]
+  set_io_pin_constraint -pin_names $ports \
+    -region [format "bottom:%.3f-%.3f" $x1 [expr {$x1 + $partition_width}]]
+}
+
+# Place a pin on a notch edge, reaching inward from it; the tool's own
+# placer and its edge snapping know only the edges of the bounding box
+set pin_length 0.192
+proc notch_pin {port layer x y inward_x inward_y} {
+  set width [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $::dbu}]
+  if {$inward_x != 0} {
+    set size [list $::pin_length $width]
+  } else {
+    set size [list $width $::pin_length]
+  }
+  set location [list [expr {$x + $inward_x * $::pin_length / 2}] [expr {$y + $inward_y * $::pin_length / 2}]]
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+}
+
+# Put clk_core and rst_core_n at the inner corner of the notch
+notch_pin clk_core M5 [expr {$leg_width + $corner_pin_offset}] $strip_top 0 -1
+notch_pin rst_core_n M4 $leg_width [expr {$strip_top + $corner_pin_offset}] -1 0
+
+# Spread the request pins along the notch's west edge and the response pins
+# along its south edge from the inner corner, alternating two layers
+set request_pins [lsort -dictionary [lmap port [get_ports fab_req_*] {get_full_name $port}]]
+set step [expr {($leg_height - 2 * $notch_pin_start) / [llength $request_pins]}]
+set index 0
+foreach port $request_pins {
+  set y [expr {$strip_top + $notch_pin_start + $index * $step}]
+  notch_pin $port [lindex $pin_layers_horizontal [expr {$index % 2}]] $leg_width $y -1 0
+  incr index
+}
+set response_pins [lsort -dictionary [lmap port [get_ports fab_rsp_*] {get_full_name $port}]]
+set index 0
+foreach port $response_pins {
+  set x [expr {$leg_width + $notch_pin_start + $index * $response_pin_pitch}]
+  notch_pin $port [lindex $pin_layers_vertical [expr {$index % 2}]] $x $strip_top 0 -1
+  incr index
+}
+
+# Put the register port and test pins on the west edge beside the strip
+set west_pins {}
+foreach pattern [dict get $pin_edges left] {
+  foreach port [get_ports $pattern] {
+    lappend west_pins [get_full_name $port]
+  }
+}
+set_io_pin_constraint -pin_names $west_pins \
+  -region [format "left:%.3f-%.3f" [expr {$strip_bottom - $west_pin_window / 2}] [expr {$strip_top + $west_pin_window / 2}]]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0
+
+# Cut the rows around the macros and place taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,84 @@
+# Top level settings
+
+# Libraries
+set threshold_flavors {L SL}
+set sram_macros {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
+set hard_blocks {ssu_port}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DHL* DLL*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Outline
+set utilization_target 0.52
+set utilization_tolerance 0.04
+set box_aspect 0.5
+set notch_share 0.333
+set partition_name u_portN
+set partition_channel 3.888
+set channel_limit 12.0
+set edge_margin 2.16
+set strip_height 6.0
+set grid_x 0.432
+set grid_y 0.54
+set macro_grid_y 0.048
+set core_margin 1.08
+
+# SRAM columns, each listed from the strip upwards
+set sram_columns {
+  fakeram7_64x256    0
+  fakeram_256x64     1
+  fakeregfile_128x64 1
+}
+set sram_orientation MY
+set macro_orientation {fakeram_256x64 MY fakeram7_64x256 MY fakeregfile_128x64 MY ssu_port R0}
+set macro_halo 0.54
+set sram_column_gap 5.4
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set top_supply_layer M9
+set pin_edges {
+  corner      {clk_core rst_core_n}
+  notch_west  {fab_req_*}
+  notch_south {fab_rsp_*}
+  left        {reg_* clk_reg rst_reg_n clk_scan scan_en test_mode scan_in* scan_out*}
+  bottom      {stk* clk_stk_* rst_stk_n_*}
+}
+set port_groups {(stkN_.*|clk_stk_full_N|clk_stk_red_N|rst_stk_n_N)}
+set corner_pin_offset 1.0
+set corner_pin_reach 12.0
+set notch_pin_start 2.0
+set response_pin_pitch 0.144
+set response_pin_reach 45.0
+set west_pin_window 24.0
+
+# Power grid
+set rail_width 0.018
+set core_strap_width 0.12
+set core_strap_spacing 0.072
+set core_strap_pitch 5.4
+set upper_straps {
+  M6 0.288 0.096 10.8
+  M7 0.544 0.128 21.6
+  M8 1.6   1.0   43.2
+  M9 1.6   1.0   43.2
+}
+set via_cut_pitch {M6 0.078 M8 0.114}
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {}
+set sync_first_stage {*.meta*}
+set scan_band 2.16
+set scan_chains {
+  {core     {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+            {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {clk_core}}
+  {register {scan_in[20]} {scan_out[20]} {clk_reg}}
+}
+
+# Placement
+set global_place_options {}
+set place_density 0.62

@@ -1,0 +1,57 @@
+# Port partition settings
+
+# Libraries
+set threshold_flavors {L SL}
+set sram_macros {}
+set hard_blocks {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DHL* DLL*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Floorplan
+set utilization_target 0.60
+set utilization_tolerance 0.04
+# Height over width, so that the row of eight fills the south leg of the
+# top's 2:1 box with a notch of a third, at the first synthesis's areas
+set footprint_aspect 2.49
+set die_step_x 0.432
+set die_step_y 0.54
+set core_margin_x 0.972
+set core_margin_y 1.08
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
+set pin_edges {
+  top    {core_req_* core_rsp_* drain_* flush_* rate_* clk_core rst_core_n
+          scan_en test_mode clk_scan scan_in* scan_out*}
+  bottom {stk_* rst_stk_n clk_stk_full clk_stk_red}
+}
+
+# Stack clock pins and the rate mux between them
+set stack_clock_pins {clk_stk_full clk_stk_red}
+set stack_clock_gap 6.0
+set rate_mux_pattern {u_rate_mux.*}
+set rate_mux_region {14.0 12.0}
+
+# Power grid
+set supply_pin_layer M5
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.2
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {u_rate_mux.*}
+set sync_first_stage {*.meta*}
+set scan_band 2.16
+set scan_chains {
+  {core  scan_in[0] scan_out[0] {clk_core}}
+  {stack scan_in[1] scan_out[1] {clk_stk_full* clk_stk_red*}}
+}
+
+# Placement
+set global_place_options {}
+set place_density 0.68
