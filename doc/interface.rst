@@ -154,7 +154,12 @@ response are contiguous. Responses to different tags can come in any order.
 At most 32 commands are outstanding on a port, one for each tag.
 
 The controller is expected to execute commands to one line in the order it
-accepts them. The slice relies on this for read-after-write order.
+accepts them. The slice relies on this for read-after-write order. A flush is
+sent only when no earlier request to its group is outstanding on the port, so
+the controller may order a flush freely against its other commands. A write
+that completes with ``fab_rsp_err`` may or may not have been written. A
+controller reset drops the commands that it has accepted and not answered,
+and what happens to its modified lines is the controller's own matter.
 
 Register port
 ~~~~~~~~~~~~~
@@ -267,9 +272,13 @@ order, one group at a time. For each group G:
 6. It replays the held requests to the new stack, oldest first. Until the hold
    buffer is empty, new requests to G wait at the hold check, and replay has
    priority at the first dispatch stage. G stays in replay until its last held
-   request has been accepted there.
+   request has been accepted there. The group counts as in replay from the
+   cycle of the landing write itself, so a request whose hold check falls in
+   that cycle waits too. When replay and the hold check want a credit for the
+   same port in one cycle, replay gets it.
 
-The walker starts the next group only when the hold buffer is empty. The hold
+The walker starts the next group only when the hold buffer is empty and the
+last replayed request has been accepted by the first dispatch stage. The hold
 buffer holds 64 requests. When it is full, a request to the moving group waits
 at the hold check, and so do the requests behind it.
 
