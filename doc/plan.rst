@@ -101,6 +101,39 @@ the tag, fabric ID, set group and operation of every request from the moment
 its command enters the FIFO until its response has left. It answers the
 walker's drain query together with the input buffer.
 
+Protocol models
+---------------
+
+The group move protocol and the remap pipeline were model-checked in Murphi
+before their RTL was written (``make model``, outside CI). The message model
+has two stacks, two groups, three requests, a two-line hold buffer, one credit
+a port and a one-entry command FIFO, with stack responses in any order and a
+stack reset during a flush. A second run of it has a core reset while a group
+lands. The pipeline model steps every ``clk_core`` edge with the one-port
+SRAM, the held entry and its compare, the hold buffer, replay and both
+dispatch stages. Both check data, order per line, ownership and that every
+request is answered and the walk ends.
+
+The specified design passes both. With any one of the review's fixes taken
+out, a model finds the failing sequence, and each is kept as a case in
+``tests/cases/``. The pipeline model also found a hazard that the review had
+not: a request checked in the cycle of the landing write took the new entry
+through the bypass and overtook the held requests. The landing write
+therefore counts as replay in its own cycle.
+
+The models had to settle these points, which the specification now states.
+The controller keeps order per line and may run a flush ahead of other
+commands, because the drain has already emptied its group. A write answered
+with an error may or may not have been written. Replay wins a credit over the
+hold check. The walker starts the next group only after the last replayed
+request has left the first dispatch stage.
+
+They leave out register resets, rate changes, the response merge, request IDs
+and response beats. Model 1 takes a core reset only while a group lands and a
+stack reset only on the port of an outstanding flush, and runs the core reset
+case with two requests, since three took 12 minutes. Model 2 has no resets or
+table fill, and takes the drain, flush and record as abstract steps.
+
 Clocks
 ------
 
