@@ -311,7 +311,8 @@ records). No logic is added to reach a size.
 Input buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A credit's round trip is about five cycles: dispatch spends it at edge 5, the
+A credit's round trip is about six cycles: dispatch spends it at edge 5, the
 request leaves the input buffer at edge 7, and the returned pulse is
-registered at both levels. At one request every two cycles a single port
-needs three credits to take a stream, so the input buffer holds four.
+registered at the partition's pin and again at the top beside the partition.
+At one request every two cycles a single port needs three credits to take a
+stream, so the input buffer holds four.

@@ -232,6 +232,7 @@ module mayfly_ssu (
   logic         write_pending;
 
   logic         go_q;
+  logic [8:0]   go_copy;
   logic         park_q;
   logic [2:0]   port_q;
   logic         slot_write;
@@ -307,6 +308,12 @@ module mayfly_ssu (
   logic [7:0]   rate_target;
   logic [7:0]   rate_current;
   logic [7:0]   rate_busy;
+  logic [7:0]   port_req_credit;
+  logic [7:0]   port_drain_busy;
+  logic [7:0]   port_flush_done;
+  logic [7:0]   port_flush_abort;
+  logic [7:0]   port_rate_current;
+  logic [7:0]   port_rate_busy;
 
   // Take the scan clock at the root of each tree in test mode
   ssu_clock_mux u_core_clock_mux (
@@ -410,6 +417,7 @@ module mayfly_ssu (
     .credit_ok(credit_ok),
     .start_allowed(start_allowed),
     .go_q(go_q),
+    .go_copy(go_copy),
     .park_q(park_q),
     .port_q(port_q),
     .slot_write(slot_write),
@@ -493,6 +501,7 @@ module mayfly_ssu (
     .rst_n(core_reset_n),
     .rst_async_n(rst_core_n),
     .go_q(go_q),
+    .go_copy(go_copy),
     .port_q(port_q),
     .slot_write(slot_write),
     .slot_addr(slot_addr),
@@ -580,6 +589,20 @@ module mayfly_ssu (
     .rate_busy(rate_busy)
   );
 
+  // Register the partition outputs used in logic
+  // These flops belong beside the partitions, so the raw reset that gates the
+  // outputs inside ssu_port stops there. They have no reset of their own,
+  // because that gate holds every output low while rst_core_n is low.
+  // Credits and drain answers arrive one cycle later for them.
+  always_ff @(posedge core_clock) begin
+    core_req_credit <= port_req_credit;
+    drain_busy <= port_drain_busy;
+    flush_done <= port_flush_done;
+    flush_abort <= port_flush_abort;
+    rate_current <= port_rate_current;
+    rate_busy <= port_rate_busy;
+  end
+
   // Port partitions, on the raw resets, which they synchronize themselves
   ssu_port u_port0 (
     .clk_core(core_clock),
@@ -596,7 +619,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[0]),
+    .core_req_credit(port_req_credit[0]),
     .core_rsp_valid(core_rsp_valid[0]),
     .core_rsp_ready(core_rsp_ready[0]),
     .core_rsp_id(core_rsp_id[0]),
@@ -604,13 +627,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[0]),
     .core_rsp_err(core_rsp_err[0]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[0]),
-    .flush_done(flush_done[0]),
-    .flush_abort(flush_abort[0]),
+    .drain_busy(port_drain_busy[0]),
+    .flush_done(port_flush_done[0]),
+    .flush_abort(port_flush_abort[0]),
     .rate_set(rate_set[0]),
     .rate_target(rate_target[0]),
-    .rate_current(rate_current[0]),
-    .rate_busy(rate_busy[0]),
+    .rate_current(port_rate_current[0]),
+    .rate_busy(port_rate_busy[0]),
     .stk_cmd_valid(stk0_cmd_valid),
     .stk_cmd_ready(stk0_cmd_ready),
     .stk_cmd_op(stk0_cmd_op),
@@ -649,7 +672,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[1]),
+    .core_req_credit(port_req_credit[1]),
     .core_rsp_valid(core_rsp_valid[1]),
     .core_rsp_ready(core_rsp_ready[1]),
     .core_rsp_id(core_rsp_id[1]),
@@ -657,13 +680,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[1]),
     .core_rsp_err(core_rsp_err[1]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[1]),
-    .flush_done(flush_done[1]),
-    .flush_abort(flush_abort[1]),
+    .drain_busy(port_drain_busy[1]),
+    .flush_done(port_flush_done[1]),
+    .flush_abort(port_flush_abort[1]),
     .rate_set(rate_set[1]),
     .rate_target(rate_target[1]),
-    .rate_current(rate_current[1]),
-    .rate_busy(rate_busy[1]),
+    .rate_current(port_rate_current[1]),
+    .rate_busy(port_rate_busy[1]),
     .stk_cmd_valid(stk1_cmd_valid),
     .stk_cmd_ready(stk1_cmd_ready),
     .stk_cmd_op(stk1_cmd_op),
@@ -702,7 +725,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[2]),
+    .core_req_credit(port_req_credit[2]),
     .core_rsp_valid(core_rsp_valid[2]),
     .core_rsp_ready(core_rsp_ready[2]),
     .core_rsp_id(core_rsp_id[2]),
@@ -710,13 +733,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[2]),
     .core_rsp_err(core_rsp_err[2]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[2]),
-    .flush_done(flush_done[2]),
-    .flush_abort(flush_abort[2]),
+    .drain_busy(port_drain_busy[2]),
+    .flush_done(port_flush_done[2]),
+    .flush_abort(port_flush_abort[2]),
     .rate_set(rate_set[2]),
     .rate_target(rate_target[2]),
-    .rate_current(rate_current[2]),
-    .rate_busy(rate_busy[2]),
+    .rate_current(port_rate_current[2]),
+    .rate_busy(port_rate_busy[2]),
     .stk_cmd_valid(stk2_cmd_valid),
     .stk_cmd_ready(stk2_cmd_ready),
     .stk_cmd_op(stk2_cmd_op),
@@ -755,7 +778,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[3]),
+    .core_req_credit(port_req_credit[3]),
     .core_rsp_valid(core_rsp_valid[3]),
     .core_rsp_ready(core_rsp_ready[3]),
     .core_rsp_id(core_rsp_id[3]),
@@ -763,13 +786,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[3]),
     .core_rsp_err(core_rsp_err[3]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[3]),
-    .flush_done(flush_done[3]),
-    .flush_abort(flush_abort[3]),
+    .drain_busy(port_drain_busy[3]),
+    .flush_done(port_flush_done[3]),
+    .flush_abort(port_flush_abort[3]),
     .rate_set(rate_set[3]),
     .rate_target(rate_target[3]),
-    .rate_current(rate_current[3]),
-    .rate_busy(rate_busy[3]),
+    .rate_current(port_rate_current[3]),
+    .rate_busy(port_rate_busy[3]),
     .stk_cmd_valid(stk3_cmd_valid),
     .stk_cmd_ready(stk3_cmd_ready),
     .stk_cmd_op(stk3_cmd_op),
@@ -808,7 +831,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[4]),
+    .core_req_credit(port_req_credit[4]),
     .core_rsp_valid(core_rsp_valid[4]),
     .core_rsp_ready(core_rsp_ready[4]),
     .core_rsp_id(core_rsp_id[4]),
@@ -816,13 +839,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[4]),
     .core_rsp_err(core_rsp_err[4]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[4]),
-    .flush_done(flush_done[4]),
-    .flush_abort(flush_abort[4]),
+    .drain_busy(port_drain_busy[4]),
+    .flush_done(port_flush_done[4]),
+    .flush_abort(port_flush_abort[4]),
     .rate_set(rate_set[4]),
     .rate_target(rate_target[4]),
-    .rate_current(rate_current[4]),
-    .rate_busy(rate_busy[4]),
+    .rate_current(port_rate_current[4]),
+    .rate_busy(port_rate_busy[4]),
     .stk_cmd_valid(stk4_cmd_valid),
     .stk_cmd_ready(stk4_cmd_ready),
     .stk_cmd_op(stk4_cmd_op),
@@ -861,7 +884,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[5]),
+    .core_req_credit(port_req_credit[5]),
     .core_rsp_valid(core_rsp_valid[5]),
     .core_rsp_ready(core_rsp_ready[5]),
     .core_rsp_id(core_rsp_id[5]),
@@ -869,13 +892,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[5]),
     .core_rsp_err(core_rsp_err[5]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[5]),
-    .flush_done(flush_done[5]),
-    .flush_abort(flush_abort[5]),
+    .drain_busy(port_drain_busy[5]),
+    .flush_done(port_flush_done[5]),
+    .flush_abort(port_flush_abort[5]),
     .rate_set(rate_set[5]),
     .rate_target(rate_target[5]),
-    .rate_current(rate_current[5]),
-    .rate_busy(rate_busy[5]),
+    .rate_current(port_rate_current[5]),
+    .rate_busy(port_rate_busy[5]),
     .stk_cmd_valid(stk5_cmd_valid),
     .stk_cmd_ready(stk5_cmd_ready),
     .stk_cmd_op(stk5_cmd_op),
@@ -914,7 +937,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[6]),
+    .core_req_credit(port_req_credit[6]),
     .core_rsp_valid(core_rsp_valid[6]),
     .core_rsp_ready(core_rsp_ready[6]),
     .core_rsp_id(core_rsp_id[6]),
@@ -922,13 +945,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[6]),
     .core_rsp_err(core_rsp_err[6]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[6]),
-    .flush_done(flush_done[6]),
-    .flush_abort(flush_abort[6]),
+    .drain_busy(port_drain_busy[6]),
+    .flush_done(port_flush_done[6]),
+    .flush_abort(port_flush_abort[6]),
     .rate_set(rate_set[6]),
     .rate_target(rate_target[6]),
-    .rate_current(rate_current[6]),
-    .rate_busy(rate_busy[6]),
+    .rate_current(port_rate_current[6]),
+    .rate_busy(port_rate_busy[6]),
     .stk_cmd_valid(stk6_cmd_valid),
     .stk_cmd_ready(stk6_cmd_ready),
     .stk_cmd_op(stk6_cmd_op),
@@ -967,7 +990,7 @@ module mayfly_ssu (
     .core_req_data(core_req_data),
     .core_req_be(core_req_be),
     .core_req_last(core_req_last),
-    .core_req_credit(core_req_credit[7]),
+    .core_req_credit(port_req_credit[7]),
     .core_rsp_valid(core_rsp_valid[7]),
     .core_rsp_ready(core_rsp_ready[7]),
     .core_rsp_id(core_rsp_id[7]),
@@ -975,13 +998,13 @@ module mayfly_ssu (
     .core_rsp_last(core_rsp_last[7]),
     .core_rsp_err(core_rsp_err[7]),
     .drain_group(drain_group),
-    .drain_busy(drain_busy[7]),
-    .flush_done(flush_done[7]),
-    .flush_abort(flush_abort[7]),
+    .drain_busy(port_drain_busy[7]),
+    .flush_done(port_flush_done[7]),
+    .flush_abort(port_flush_abort[7]),
     .rate_set(rate_set[7]),
     .rate_target(rate_target[7]),
-    .rate_current(rate_current[7]),
-    .rate_busy(rate_busy[7]),
+    .rate_current(port_rate_current[7]),
+    .rate_busy(port_rate_busy[7]),
     .stk_cmd_valid(stk7_cmd_valid),
     .stk_cmd_ready(stk7_cmd_ready),
     .stk_cmd_op(stk7_cmd_op),

@@ -6,6 +6,7 @@ module ssu_dispatch (
   input  logic         rst_async_n,
 
   input  logic         go_q,
+  input  logic [8:0]   go_copy,
   input  logic [2:0]   port_q,
   input  logic         slot_write,
   input  logic [41:0]  slot_addr,
@@ -49,11 +50,20 @@ module ssu_dispatch (
   input  logic [7:0]   core_req_credit
 );
 
-  localparam logic [1:0] SOURCE_HOLD = 2'd0;
-  localparam logic [1:0] SOURCE_REPLAY = 2'd1;
-  localparam logic [1:0] SOURCE_FLUSH = 2'd2;
+  // Beat data {be, data} in slices, each with its own select copies
+  localparam int DATA_WIDTH = 288;
+  localparam int SLICE = 32;
+  localparam int SLICES = DATA_WIDTH / SLICE;
 
   logic [2:0]   credit [8];
+  logic [SLICES-1:0] replay_copy;
+  logic [SLICES-1:0] slot_second_copy;
+  logic [SLICES-1:0] replay_second_copy;
+  logic [DATA_WIDTH-1:0] slot_beat0;
+  logic [DATA_WIDTH-1:0] slot_beat1;
+  logic [DATA_WIDTH-1:0] replay_beat0;
+  logic [DATA_WIDTH-1:0] replay_beat1;
+  logic [DATA_WIDTH-1:0] next_beat;
   logic         start_previous;
   logic         replay_start_q;
   logic         flush_start_q;
@@ -62,7 +72,6 @@ module ssu_dispatch (
   logic [11:0]  flush_group_q;
   logic [2:0]   start_port;
   logic         second_q;
-  logic [1:0]   source_q;
 
   logic         next_valid;
   logic [2:0]   next_port;
@@ -129,18 +138,16 @@ module ssu_dispatch (
       replay_start_q <= 1'b0;
       flush_start_q <= 1'b0;
       second_q <= 1'b0;
-      source_q <= SOURCE_HOLD;
+      replay_copy <= '0;
+      slot_second_copy <= '0;
+      replay_second_copy <= '0;
     end else begin
       replay_start_q <= replay_start;
       flush_start_q <= flush_start;
       second_q <= start_previous;
-      if (go_q) begin
-        source_q <= SOURCE_HOLD;
-      end else if (replay_start_q) begin
-        source_q <= SOURCE_REPLAY;
-      end else if (flush_start_q) begin
-        source_q <= SOURCE_FLUSH;
-      end
+      replay_copy <= {SLICES{replay_start}};
+      slot_second_copy <= go_copy;
+      replay_second_copy <= replay_copy;
     end
   end
 
@@ -162,8 +169,6 @@ module ssu_dispatch (
     next_addr = first_addr;
     next_id = first_id;
     next_group = first_group;
-    next_data = '0;
-    next_be = '0;
     next_last = 1'b0;
     if (go_q) begin
       next_port = port_q;
@@ -171,16 +176,12 @@ module ssu_dispatch (
       next_addr = slot_addr;
       next_id = slot_id;
       next_group = slot_group;
-      next_data = slot_data0;
-      next_be = slot_be0;
     end else if (replay_start_q) begin
       next_port = replay_port_q;
       next_op = {1'b0, replay_write};
       next_addr = replay_addr;
       next_id = replay_id;
       next_group = replay_group;
-      next_data = replay_data0;
-      next_be = replay_be0;
     end else if (flush_start_q) begin
       next_port = flush_port_q;
       next_op = 2'd2;
@@ -189,17 +190,37 @@ module ssu_dispatch (
       next_group = flush_group_q;
     end else if (second_q) begin
       next_last = 1'b1;
-      if (source_q == SOURCE_HOLD) begin
-        next_data = slot_data1;
-        next_be = slot_be1;
-      end else if (source_q == SOURCE_REPLAY) begin
-        next_data = replay_data1;
-        next_be = replay_be1;
-      end
     end else begin
       next_valid = 1'b0;
     end
   end
+
+  // Select the beat data slice by slice. A flush and an idle cycle carry zero.
+  assign slot_beat0 = {slot_be0, slot_data0};
+  assign slot_beat1 = {slot_be1, slot_data1};
+  assign replay_beat0 = {replay_be0, replay_data0};
+  assign replay_beat1 = {replay_be1, replay_data1};
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    localparam int LOW = s * SLICE;
+
+    always_comb begin
+      if (go_copy[s]) begin
+        next_beat[LOW +: SLICE] = slot_beat0[LOW +: SLICE];
+      end else if (replay_copy[s]) begin
+        next_beat[LOW +: SLICE] = replay_beat0[LOW +: SLICE];
+      end else if (slot_second_copy[s]) begin
+        next_beat[LOW +: SLICE] = slot_beat1[LOW +: SLICE];
+      end else if (replay_second_copy[s]) begin
+        next_beat[LOW +: SLICE] = replay_beat1[LOW +: SLICE];
+      end else begin
+        next_beat[LOW +: SLICE] = '0;
+      end
+    end
+  end
+
+  assign next_be = next_beat[287:256];
+  assign next_data = next_beat[255:0];
 
   // Run the two stages along the partition row
   always_ff @(posedge clk) begin

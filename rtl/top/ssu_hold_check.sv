@@ -28,6 +28,7 @@ module ssu_hold_check (
   input  logic         start_allowed,
 
   output logic         go_q,
+  output logic [8:0]   go_copy,
   output logic         park_q,
   output logic [2:0]   port_q,
 
@@ -41,8 +42,18 @@ module ssu_hold_check (
   output logic [31:0]  slot_be1
 );
 
+  // Slices of the first beat {write, addr, id, group, be, data} and of
+  // the second beat {be, data}
+  localparam int FIRST_WIDTH = 355;
+  localparam int SECOND_WIDTH = 288;
+  localparam int SLICE = 32;
+  localparam int FIRST_SLICES = (FIRST_WIDTH + SLICE - 1) / SLICE;
+  localparam int SECOND_SLICES = (SECOND_WIDTH + SLICE - 1) / SLICE;
+
   logic       has_first;
   logic       has_second;
+  logic       has_first_next;
+  logic       has_second_next;
   logic       fresh;
   logic [3:0] held_entry;
   logic       load_first;
@@ -56,6 +67,15 @@ module ssu_hold_check (
   logic       decide;
   logic       park;
   logic       go;
+
+  logic [FIRST_WIDTH-1:0]   head_first_beat;
+  logic [FIRST_WIDTH-1:0]   slot_first_beat;
+  logic [SECOND_WIDTH-1:0]  head_second_beat;
+  logic [SECOND_WIDTH-1:0]  slot_second_beat;
+
+  // Copies of the empty flags, one for each slice of the slot
+  logic [FIRST_SLICES-1:0]  first_open_copy;
+  logic [SECOND_SLICES-1:0] second_open_copy;
 
   // Take a first beat into an empty slot and read its table word
   assign head_take = head_valid && (head_first ? !has_first : !has_second);
@@ -86,27 +106,40 @@ module ssu_hold_check (
   assign park = decide && entry[3] && hold_space;
   assign go = decide && !entry[3] && credit_ok[entry[2:0]] && start_allowed;
 
+  always_comb begin
+    has_first_next = has_first;
+    if (load_first) begin
+      has_first_next = 1'b1;
+    end else if (go || park) begin
+      has_first_next = 1'b0;
+    end
+    has_second_next = has_second;
+    if (load_first) begin
+      has_second_next = 1'b0;
+    end else if (load_second) begin
+      has_second_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       has_first <= 1'b0;
       has_second <= 1'b0;
       fresh <= 1'b0;
       go_q <= 1'b0;
+      go_copy <= '0;
       park_q <= 1'b0;
+      first_open_copy <= '1;
+      second_open_copy <= '1;
     end else begin
       fresh <= load_first;
       go_q <= go;
+      go_copy <= {9{go}};
       park_q <= park;
-      if (load_first) begin
-        has_first <= 1'b1;
-      end else if (go || park) begin
-        has_first <= 1'b0;
-      end
-      if (load_first) begin
-        has_second <= 1'b0;
-      end else if (load_second) begin
-        has_second <= 1'b1;
-      end
+      has_first <= has_first_next;
+      has_second <= has_second_next;
+      first_open_copy <= {FIRST_SLICES{!has_first_next}};
+      second_open_copy <= {SECOND_SLICES{!has_second_next}};
     end
   end
 
@@ -116,21 +149,42 @@ module ssu_hold_check (
     port_q <= entry[2:0];
   end
 
-  // Capture the request beats
-  always_ff @(posedge clk) begin
-    if (load_first) begin
-      slot_write <= head_write;
-      slot_addr <= head_addr;
-      slot_id <= head_id;
-      slot_group <= head_group;
-      slot_data0 <= head_data;
-      slot_be0 <= head_be;
-    end
-    if (load_second) begin
-      slot_data1 <= head_data;
-      slot_be1 <= head_be;
+  // Capture the beats slice by slice while their half of the slot is empty.
+  // The last capture before the slot fills is the load itself, so the
+  // enables need no head valid and come from flops.
+  assign head_first_beat = {head_write, head_addr, head_id, head_group, head_be, head_data};
+  assign head_second_beat = {head_be, head_data};
+
+  for (genvar s = 0; s < FIRST_SLICES; s++) begin : gen_first_slice
+    localparam int LOW = s * SLICE;
+    localparam int SIZE = (FIRST_WIDTH - LOW < SLICE) ? (FIRST_WIDTH - LOW) : SLICE;
+
+    always_ff @(posedge clk) begin
+      if (first_open_copy[s]) begin
+        slot_first_beat[LOW +: SIZE] <= head_first_beat[LOW +: SIZE];
+      end
     end
   end
+
+  for (genvar s = 0; s < SECOND_SLICES; s++) begin : gen_second_slice
+    localparam int LOW = s * SLICE;
+    localparam int SIZE = (SECOND_WIDTH - LOW < SLICE) ? (SECOND_WIDTH - LOW) : SLICE;
+
+    always_ff @(posedge clk) begin
+      if (second_open_copy[s]) begin
+        slot_second_beat[LOW +: SIZE] <= head_second_beat[LOW +: SIZE];
+      end
+    end
+  end
+
+  assign slot_write = slot_first_beat[354];
+  assign slot_addr = slot_first_beat[353:312];
+  assign slot_id = slot_first_beat[311:300];
+  assign slot_group = slot_first_beat[299:288];
+  assign slot_be0 = slot_first_beat[287:256];
+  assign slot_data0 = slot_first_beat[255:0];
+  assign slot_be1 = slot_second_beat[287:256];
+  assign slot_data1 = slot_second_beat[255:0];
 
   // Park only the moving group, and never dispatch and park at once
   assert property (@(posedge clk) disable iff (!rst_n) park |-> (slot_group == walk_group));

@@ -26,23 +26,31 @@ module ssu_ingress (
   input  logic         head_take
 );
 
-  logic         ready_q;
-  logic         expect_second;
-  logic [1:0]   count;
-  logic [1:0]   count_next;
-  logic         write_pointer;
-  logic         read_pointer;
-  logic         accept;
-  logic         keep;
-  logic [11:0]  pin_group;
+  // An entry is {first, write, addr, id, group, be, data}
+  localparam int WIDTH = 356;
+  localparam int SLICE = 32;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  logic         beat_first [2];
-  logic         beat_write [2];
-  logic [41:0]  beat_addr  [2];
-  logic [11:0]  beat_id    [2];
-  logic [11:0]  beat_group [2];
-  logic [255:0] beat_data  [2];
-  logic [31:0]  beat_be    [2];
+  logic              ready_q;
+  logic              ready_next;
+  logic              expect_second;
+  logic [1:0]        count;
+  logic [1:0]        count_next;
+  logic              write_pointer;
+  logic              write_pointer_next;
+  logic              read_pointer;
+  logic              read_pointer_next;
+  logic              accept;
+  logic              keep;
+  logic [11:0]       pin_group;
+  logic [WIDTH-1:0]  pin_entry;
+  logic [WIDTH-1:0]  entry [2];
+  logic [WIDTH-1:0]  head_entry;
+
+  // Copies of the pointers and of ready, one for each slice of an entry
+  logic [SLICES-1:0] load0_copy;
+  logic [SLICES-1:0] load1_copy;
+  logic [SLICES-1:0] read_copy;
 
   assign accept = fab_req_valid && ready_q;
 
@@ -51,8 +59,13 @@ module ssu_ingress (
 
   assign pin_group = fab_req_addr[11:0] ^ fab_req_addr[23:12] ^ fab_req_addr[35:24]
                    ^ {6'b0, fab_req_addr[41:36]};
+  assign pin_entry = {!expect_second, fab_req_write, fab_req_addr, fab_req_id, pin_group,
+                      fab_req_be, fab_req_data};
 
   assign count_next = count + {1'b0, keep} - {1'b0, head_take};
+  assign ready_next = open && (count_next <= 2'd1);
+  assign write_pointer_next = keep ? !write_pointer : write_pointer;
+  assign read_pointer_next = head_take ? !read_pointer : read_pointer;
 
   // Keep one free beat behind a registered ready
   always_ff @(posedge clk) begin
@@ -62,45 +75,49 @@ module ssu_ingress (
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      load0_copy <= '0;
+      load1_copy <= '0;
+      read_copy <= '0;
     end else begin
-      ready_q <= open && (count_next <= 2'd1);
+      ready_q <= ready_next;
       if (accept) begin
         expect_second <= !expect_second && !fab_req_last;
       end
-      if (keep) begin
-        write_pointer <= !write_pointer;
-      end
-      if (head_take) begin
-        read_pointer <= !read_pointer;
-      end
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
       count <= count_next;
+      load0_copy <= {SLICES{ready_next && !write_pointer_next}};
+      load1_copy <= {SLICES{ready_next && write_pointer_next}};
+      read_copy <= {SLICES{read_pointer_next}};
     end
   end
 
   // Register the pins into the free entry whenever ready is high, so the
-  // wide enable comes from a flop and not from the valid pin
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (ready_q && (write_pointer == 1'(i))) begin
-        beat_first[i] <= !expect_second;
-        beat_write[i] <= fab_req_write;
-        beat_addr[i] <= fab_req_addr;
-        beat_id[i] <= fab_req_id;
-        beat_group[i] <= pin_group;
-        beat_data[i] <= fab_req_data;
-        beat_be[i] <= fab_req_be;
+  // wide enables come from flops and not from the valid pin
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    localparam int LOW = s * SLICE;
+    localparam int SIZE = (WIDTH - LOW < SLICE) ? (WIDTH - LOW) : SLICE;
+
+    always_ff @(posedge clk) begin
+      if (load0_copy[s]) begin
+        entry[0][LOW +: SIZE] <= pin_entry[LOW +: SIZE];
+      end
+      if (load1_copy[s]) begin
+        entry[1][LOW +: SIZE] <= pin_entry[LOW +: SIZE];
       end
     end
+
+    assign head_entry[LOW +: SIZE] = read_copy[s] ? entry[1][LOW +: SIZE] : entry[0][LOW +: SIZE];
   end
 
   assign head_valid = (count != 2'd0);
-  assign head_first = beat_first[read_pointer];
-  assign head_write = beat_write[read_pointer];
-  assign head_addr = beat_addr[read_pointer];
-  assign head_id = beat_id[read_pointer];
-  assign head_group = beat_group[read_pointer];
-  assign head_data = beat_data[read_pointer];
-  assign head_be = beat_be[read_pointer];
+  assign head_first = head_entry[355];
+  assign head_write = head_entry[354];
+  assign head_addr = head_entry[353:312];
+  assign head_id = head_entry[311:300];
+  assign head_group = head_entry[299:288];
+  assign head_be = head_entry[287:256];
+  assign head_data = head_entry[255:0];
 
   assign fab_req_ready = ready_q && rst_async_n;
 

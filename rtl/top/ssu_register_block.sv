@@ -351,7 +351,14 @@ module ssu_register_block (
     end
   end
 
-  assign mirror_synced = mirror_delivered && (mirror_snapshot == walk_state);
+  // Register the comparison away from the walker's next state
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      mirror_synced <= 1'b0;
+    end else begin
+      mirror_synced <= mirror_delivered && (mirror_snapshot == walk_state);
+    end
+  end
 
   // Fetch the register copy after a core reset
   always_ff @(posedge clk_core) begin

@@ -54,6 +54,7 @@ module ssu_walker (
     DRAIN,
     FLUSH,
     FLUSH_WAIT,
+    RECORD_START,
     RECORD,
     LAND,
     LAND_WAIT,
@@ -178,7 +179,9 @@ module ssu_walker (
             state <= DRAIN;
           end
         end
-        // Wait for three clear answers after the query's round trip
+        // Wait for four clear answers in a row. The state is entered at least
+        // three cycles after walk_group is set, which covers the query's round
+        // trip through the partition and the top's drain_busy register.
         DRAIN: begin
           if (!drain_clear) begin
             drain_count <= '0;
@@ -197,10 +200,15 @@ module ssu_walker (
           if (flush_done[retiring_stack]) begin
             progress <= {1'b0, walk_group} + 13'd1;
             moved <= moved + 13'd1;
-            state <= RECORD;
+            state <= RECORD_START;
           end else if (flush_abort[retiring_stack]) begin
             state <= FLUSH;
           end
+        end
+        // Skip the first cycle, because mirror_synced is registered and
+        // still compares the state from before the count
+        RECORD_START: begin
+          state <= RECORD;
         end
         RECORD: begin
           if (mirror_synced) begin
