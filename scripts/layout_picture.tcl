@@ -11,9 +11,20 @@ foreach lef [concat [glob -nocomplain $lef_folder/fakeram*.lef $lef_folder/faker
 }
 read_def $::env(DEF)
 
-# Draw about 1600 pixels across the longer side
+# Draw the outline and the macros without wires, pins, tracks or the supply
+# grid, which hide the macro outlines at this size
+set options {}
+foreach control {Nets/* Layers/* Tracks/* {Shape Types/*}} {
+  lappend options -display_option [list $control false]
+}
+
+# Draw the longer side with 1600 pixels, or as many as PICTURE_PIXELS gives
+set pixels 1600
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set longer [expr {max([$die dx], [$die dy]) / double($dbu)}]
-save_image -resolution [expr {$longer / 1600.0}] $::env(PICTURE)
+save_image -resolution [expr {$longer / double($pixels)}] {*}$options $::env(PICTURE)
 puts "Wrote $::env(PICTURE)"

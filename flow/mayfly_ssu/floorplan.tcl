@@ -47,26 +47,41 @@ foreach inst $srams {
   set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set partition_area [expr {$count * $partition_width * $partition_height}]
-set own_area [expr {($cell_area + $sram_area) / $utilization_target}]
-puts [format "Own cells %.1f um2 with %d flops as scan flops, SRAMs %.1f um2, at %.0f%%: %.1f um2" \
-  $cell_area $flop_count $sram_area [expr {100 * $utilization_target}] $own_area]
+set placed_area [expr {$placed_cell_area * (1 + $placement_margin)}]
+set own_area [expr {($placed_area + $sram_area) / $utilization_target}]
+puts [format "Own cells %.1f um2 in the netlist with %d flops as scan flops, %.1f um2 placed" \
+  $cell_area $flop_count $placed_cell_area]
+puts [format "Placed cells with %.0f%% margin %.1f um2, SRAMs %.1f um2, at %.0f%%: %.1f um2" \
+  [expr {100 * $placement_margin}] $placed_area $sram_area [expr {100 * $utilization_target}] $own_area]
 puts [format "Partitions %d of %.3f x %.3f um: %.1f um2" $count $partition_width $partition_height $partition_area]
 
-# Derive the L: the south leg holds the partitions in a row with the strip
-# above them, and the northwest leg takes the rest of the top's area
-set box_width [expr {$count * $partition_width + ($count - 1) * $partition_channel + 2 * $edge_margin}]
-set box_height [expr {round($box_width * $box_aspect / $grid_y) * $grid_y}]
-set strip_bottom [expr {$edge_margin + $partition_height}]
-set strip_top [snap [expr {$strip_bottom + $strip_height}] $grid_y]
-set leg_height [expr {$box_height - $strip_top}]
+# Derive the box from the L's area at the aspect and notch share, and the
+# channels between the partitions from the box width
 set l_area [expr {$partition_area + $own_area}]
+set box_width [expr {sqrt($l_area / ($box_aspect * (1 - $notch_share)))}]
+set row_width [expr {$count * $partition_width + 2 * $edge_margin}]
+set partition_channel [expr {round(($box_width - $row_width) / ($count - 1) / $grid_x) * $grid_x}]
+if {$partition_channel <= 0 || $partition_channel > $channel_limit} {
+  error [format "channels of %.3f um lie outside 0 to %.1f um" $partition_channel $channel_limit]
+}
+set box_width [expr {$row_width + ($count - 1) * $partition_channel}]
+set box_height [expr {round($box_width * $box_aspect / $grid_y) * $grid_y}]
+
+# Give the south leg the strip logic's share of the free area, channels and
+# edge bands included, and the northwest leg the rest of the L
+set free_area [expr {$own_area - $sram_area}]
+set strip_bottom [expr {$edge_margin + $partition_height}]
+set strip_top [snap [expr {($partition_area + $strip_share * $free_area) / $box_width}] $grid_y]
+set leg_height [expr {$box_height - $strip_top}]
 set leg_width [snap [expr {($l_area - $box_width * $strip_top) / $leg_height}] $grid_x]
 set outline_area [expr {$box_width * $strip_top + $leg_width * $leg_height}]
 set notch [expr {1.0 - $outline_area / ($box_width * $box_height)}]
-puts [format "Box %.3f x %.3f um, L %.1f um2, notch %.1f%% of the box" \
-  $box_width $box_height $outline_area [expr {100 * $notch}]]
+puts [format "Box %.3f x %.3f um with channels of %.3f um, L %.1f um2, notch %.1f%% of the box" \
+  $box_width $box_height $partition_channel $outline_area [expr {100 * $notch}]]
 puts [format "South leg %.3f um high with the strip from %.3f, northwest leg %.3f x %.3f um" \
   $strip_top $strip_bottom $leg_width $leg_height]
+puts [format "Top utilization at the placed area %.1f%%" \
+  [expr {100 * ($placed_cell_area + $sram_area) / ($outline_area - $partition_area)}]]
 
 # Make the L-shaped die and core, rows and tracks
 set die [list 0 0 $box_width 0 $box_width $strip_top $leg_width $strip_top \
@@ -120,23 +135,33 @@ if {$column_x > $leg_width} {
 }
 check_macros
 
-# Fix the stack clock pins of each port straight under the partition's own
+# Put each stack pin straight under the partition pin that it feeds, on the
+# same layer, so that the wire between them crosses only the edge band
 foreach name $partitions {
   set inst [$block findInst $name]
-  regexp {(\d+)$} $name -> port
   lassign [$inst getLocation] inst_x
-  foreach {pin top_pin} [list clk_stk_full clk_stk_full_$port clk_stk_red clk_stk_red_$port] {
-    set shape [[$partition_master findMTerm $pin] getBBox]
+  set placed 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} {
+      continue
+    }
+    set port [lindex $ports 0]
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set shape [lindex [$mpin getGeometry] 0]
+    if {[$shape yMin] > 0} {
+      continue
+    }
     set pin_x [microns [expr {$inst_x + ([$shape xMin] + [$shape xMax]) / 2}]]
-    place_pin -pin_name $top_pin -layer M5 -location [list $pin_x 0] -force_to_die_boundary
+    place_pin -pin_name [$port getName] -layer [[$shape getTechLayer] getName] \
+      -location [list $pin_x 0] -force_to_die_boundary
+    incr placed
   }
-  set ports {}
-  foreach port_pin [get_ports [list stk${port}_* rst_stk_n_$port]] {
-    lappend ports [get_full_name $port_pin]
-  }
-  set x1 [microns $inst_x]
-  set_io_pin_constraint -pin_names $ports \
-    -region [format "bottom:%.3f-%.3f" $x1 [expr {$x1 + $partition_width}]]
+  puts "Stack pins of $name: $placed under the partition's own"
 }
 
 # Place a pin on a notch edge, reaching inward from it; the tool's own
@@ -168,9 +193,10 @@ foreach port $request_pins {
   incr index
 }
 set response_pins [lsort -dictionary [lmap port [get_ports fab_rsp_*] {get_full_name $port}]]
+set step [expr {($response_pin_span - $notch_pin_start) / [llength $response_pins]}]
 set index 0
 foreach port $response_pins {
-  set x [expr {$leg_width + $notch_pin_start + $index * $response_pin_pitch}]
+  set x [expr {$leg_width + $notch_pin_start + $index * $step}]
   notch_pin $port [lindex $pin_layers_vertical [expr {$index % 2}]] $x $strip_top 0 -1
   incr index
 }

@@ -9,15 +9,23 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Outline
+# Size the top's own area from the placed cell area of the first placement
+# (cells after repair, flops as scan flops), not from synthesis, because
+# repair added 58% to the netlist's area there. The margin is for the clock
+# tree and the hold buffers at the SRAM inputs, which come after placement.
+set placed_cell_area 6536.1
+set placement_margin 0.05
 set utilization_target 0.52
 set utilization_tolerance 0.04
 set box_aspect 0.5
 set notch_share 0.333
+# Share of the placed cell area that the dispatch, response merge, walker and
+# register block and their buffers took; the south leg gets that share of the
+# free area, and the northwest leg the rest with the SRAMs
+set strip_share 0.81
 set partition_name u_portN
-set partition_channel 3.888
 set channel_limit 12.0
 set edge_margin 2.16
-set strip_height 6.0
 set grid_x 0.432
 set grid_y 0.54
 set macro_grid_y 0.048
@@ -51,8 +59,8 @@ set port_groups {(stkN_.*|clk_stk_full_N|clk_stk_red_N|rst_stk_n_N)}
 set corner_pin_offset 1.0
 set corner_pin_reach 12.0
 set notch_pin_start 2.0
-set response_pin_pitch 0.144
-set response_pin_reach 45.0
+set response_pin_span 120.0
+set response_pin_reach 125.0
 set west_pin_window 24.0
 
 # Power grid
