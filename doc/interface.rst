@@ -180,8 +180,11 @@ The handshake has four phases on ``clk_reg``. You raise ``reg_req`` with
 ``reg_ack`` when the access is done, you drop ``reg_req``, and the block drops
 ``reg_ack``. The inputs must stay stable while ``reg_req`` is high. An access
 takes fewer than 16 ``clk_reg`` cycles, including the first access after
-``rst_reg_n``, which waits while the registers reload. A read of an unused
-address returns zero, and a write to one has no effect.
+``rst_reg_n``, which waits while the registers reload. The one exception is a
+``RATE_SEL`` write while an earlier rate change is still being handed to the
+ports, which is acknowledged when that hand-over ends. A read of an unused
+address returns zero, and a write to one, or to a read-only register, has no
+effect.
 
 Scan and test
 ~~~~~~~~~~~~~
@@ -228,10 +231,13 @@ refused, with ``WALK_STATUS[1]`` set and nothing else changed, when a walk is
 busy, when the stack is already retired, or when it is the last stack that is
 not retired. An accepted command clears ``WALK_STATUS[1]`` and sets ``busy``
 until every group that mapped to the stack has moved. The stack's bit in
-``RETIRED`` is set when the walk ends. ``RETIRE`` reads the stack of the
-pending or last command, and 0 before any. ``WALK_STATUS[27:16]`` is the group
-that the walk has reached (every lower group has moved), a few cycles late,
-and reads ``0xFFF`` once a walk has ended.
+``RETIRED`` is set when the walk ends. A write to ``RETIRE`` with bit 31 clear
+has no effect. ``RETIRE`` reads the stack of the pending or last command, and
+0 before any. ``WALK_STATUS[27:16]`` is the group that the walk has reached
+(every lower group has moved), a few cycles late. It reads 0 before any walk
+and ``0xFFF`` once a walk has ended. ``WALK_STATUS[2]`` is low during
+``rst_core_n`` and the table fill. ``WALK_MOVED`` belongs to the walk's progress
+and is reloaded with it after ``rst_reg_n``.
 
 Operation
 ---------
@@ -325,7 +331,10 @@ effects.
    partition's FIFOs are emptied on both sides. The stack side keeps its count
    of write beats owed for every command that the controller has accepted, and
    sends each owed beat with zero strobes, so that the controller sees every
-   write completed. It drops responses to tags issued before the reset.
+   write completed. A command or write beat already on the stack pins when the
+   reset arrives stays there, unchanged, until the controller takes it, as the
+   valid/ready rule requires. Every later beat of the writes accepted before
+   the reset carries zero strobes. It drops responses to tags issued before the reset.
    Dispatch's credit counts restart at zero, and each partition grants its
    credits only when no tag issued before the reset is outstanding and no
    write beat is owed, so no tag is reused while it is still at the
@@ -337,7 +346,10 @@ effects.
    Port N's stack side and FIFOs are cleared, ``stkN_rsp_ready`` and the other
    valid and ready outputs are low, and the port returns to full rate. Every
    request outstanding on port N, and each new one that reaches it while its
-   stack side is in reset, completes at once with ``fab_rsp_err``. A flush
+   stack side is in reset, completes with ``fab_rsp_err`` without waiting for
+   the controller. The error response takes the normal response path, so it
+   can reach the fabric after a later request to the same line has reached
+   the stack. A flush
    outstanding on the port, or sent to it during the reset, ends with
    ``flush_abort`` once the stack side has left reset, and the walker sends it
    again. Only a real response of the controller produces ``flush_done``.

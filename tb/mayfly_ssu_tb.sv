@@ -1,0 +1,1332 @@
+// Mayfly-SSU top-level testbench
+
+`timescale 1ns/1ps
+
+module mayfly_ssu_tb;
+
+  import ssu_reference_pkg::*;
+  import ssu_tb_pkg::*;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_RATE_SEL = 16'h0004;
+  localparam logic [15:0] REG_RATE_STATUS = 16'h0008;
+  localparam logic [15:0] REG_RETIRE = 16'h0010;
+  localparam logic [15:0] REG_RETIRED = 16'h0014;
+  localparam logic [15:0] REG_WALK_STATUS = 16'h0018;
+  localparam logic [15:0] REG_WALK_MOVED = 16'h001C;
+  localparam logic [31:0] ID_VALUE = 32'h4D53_0001;
+
+  // Clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic [7:0] rst_stk_n = 8'h00;
+
+  // Fabric
+  logic         fab_req_valid;
+  logic         fab_req_ready;
+  logic         fab_req_write;
+  logic [41:0]  fab_req_addr;
+  logic [11:0]  fab_req_id;
+  logic [255:0] fab_req_data;
+  logic [31:0]  fab_req_be;
+  logic         fab_req_last;
+  logic         fab_rsp_valid;
+  logic         fab_rsp_ready;
+  logic [11:0]  fab_rsp_id;
+  logic [255:0] fab_rsp_data;
+  logic         fab_rsp_last;
+  logic         fab_rsp_err;
+
+  // Register port and scan
+  logic        reg_req;
+  logic        reg_ack;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  wire [7:0] stk_rate_pins;
+
+  function automatic real clock_scale();
+    real period_ns;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    return period_ns;
+  endfunction
+
+  initial begin
+    real half;
+    half = 0.5 * clock_scale();
+    forever #(half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    real half;
+    half = 2.5 * clock_scale();
+    #(1.7 * clock_scale());
+    forever #(half) clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    real half;
+    half = 5.0 * clock_scale();
+    #(3.1 * clock_scale());
+    forever #(half) clk_scan = ~clk_scan;
+  end
+
+  // Stack clocks with a different phase per stack, and the controllers
+  for (genvar n = 0; n < STACKS; n++) begin : g_stack
+    logic clk_full = 1'b0;
+    logic clk_red = 1'b0;
+    logic         cmd_valid;
+    logic         cmd_ready;
+    logic [1:0]   cmd_op;
+    logic [41:0]  cmd_addr;
+    logic [4:0]   cmd_tag;
+    logic         wr_valid;
+    logic         wr_ready;
+    logic [127:0] wr_data;
+    logic [15:0]  wr_strb;
+    logic         wr_last;
+    logic         rsp_valid;
+    logic         rsp_ready;
+    logic [4:0]   rsp_tag;
+    logic [127:0] rsp_data;
+    logic         rsp_last;
+    logic         rate;
+    logic         rate_ack;
+
+    initial begin
+      real half;
+      half = 0.625 * clock_scale();
+      #((0.0625 + 0.125 * n) * clock_scale());
+      forever #(half) clk_full = ~clk_full;
+    end
+
+    initial begin
+      real half;
+      half = 0.83335 * clock_scale();
+      #((0.29 + 0.173 * n) * clock_scale());
+      forever #(half) clk_red = ~clk_red;
+    end
+
+    assign stk_rate_pins[n] = rate;
+
+    ssu_stack_controller #(
+      .PORT(n)
+    ) u_controller (
+      .clk_full(clk_full),
+      .clk_red(clk_red),
+      .rst_n(rst_stk_n[n]),
+      .rst_core_n(rst_core_n),
+      .cmd_valid(cmd_valid),
+      .cmd_ready(cmd_ready),
+      .cmd_op(cmd_op),
+      .cmd_addr(cmd_addr),
+      .cmd_tag(cmd_tag),
+      .wr_valid(wr_valid),
+      .wr_ready(wr_ready),
+      .wr_data(wr_data),
+      .wr_strb(wr_strb),
+      .wr_last(wr_last),
+      .rsp_valid(rsp_valid),
+      .rsp_ready(rsp_ready),
+      .rsp_tag(rsp_tag),
+      .rsp_data(rsp_data),
+      .rsp_last(rsp_last),
+      .rate(rate),
+      .rate_ack(rate_ack)
+    );
+  end
+
+  mayfly_ssu dut (
+    .clk_core(clk_core),
+    .clk_stk_full_0(g_stack[0].clk_full),
+    .clk_stk_full_1(g_stack[1].clk_full),
+    .clk_stk_full_2(g_stack[2].clk_full),
+    .clk_stk_full_3(g_stack[3].clk_full),
+    .clk_stk_full_4(g_stack[4].clk_full),
+    .clk_stk_full_5(g_stack[5].clk_full),
+    .clk_stk_full_6(g_stack[6].clk_full),
+    .clk_stk_full_7(g_stack[7].clk_full),
+    .clk_stk_red_0(g_stack[0].clk_red),
+    .clk_stk_red_1(g_stack[1].clk_red),
+    .clk_stk_red_2(g_stack[2].clk_red),
+    .clk_stk_red_3(g_stack[3].clk_red),
+    .clk_stk_red_4(g_stack[4].clk_red),
+    .clk_stk_red_5(g_stack[5].clk_red),
+    .clk_stk_red_6(g_stack[6].clk_red),
+    .clk_stk_red_7(g_stack[7].clk_red),
+    .clk_reg(clk_reg),
+    .clk_scan(clk_scan),
+    .rst_core_n(rst_core_n),
+    .rst_stk_n_0(rst_stk_n[0]),
+    .rst_stk_n_1(rst_stk_n[1]),
+    .rst_stk_n_2(rst_stk_n[2]),
+    .rst_stk_n_3(rst_stk_n[3]),
+    .rst_stk_n_4(rst_stk_n[4]),
+    .rst_stk_n_5(rst_stk_n[5]),
+    .rst_stk_n_6(rst_stk_n[6]),
+    .rst_stk_n_7(rst_stk_n[7]),
+    .rst_reg_n(rst_reg_n),
+    .fab_req_valid(fab_req_valid),
+    .fab_req_ready(fab_req_ready),
+    .fab_req_write(fab_req_write),
+    .fab_req_addr(fab_req_addr),
+    .fab_req_id(fab_req_id),
+    .fab_req_data(fab_req_data),
+    .fab_req_be(fab_req_be),
+    .fab_req_last(fab_req_last),
+    .fab_rsp_valid(fab_rsp_valid),
+    .fab_rsp_ready(fab_rsp_ready),
+    .fab_rsp_id(fab_rsp_id),
+    .fab_rsp_data(fab_rsp_data),
+    .fab_rsp_last(fab_rsp_last),
+    .fab_rsp_err(fab_rsp_err),
+    .stk0_cmd_valid(g_stack[0].cmd_valid),
+    .stk0_cmd_ready(g_stack[0].cmd_ready),
+    .stk0_cmd_op(g_stack[0].cmd_op),
+    .stk0_cmd_addr(g_stack[0].cmd_addr),
+    .stk0_cmd_tag(g_stack[0].cmd_tag),
+    .stk0_wr_valid(g_stack[0].wr_valid),
+    .stk0_wr_ready(g_stack[0].wr_ready),
+    .stk0_wr_data(g_stack[0].wr_data),
+    .stk0_wr_strb(g_stack[0].wr_strb),
+    .stk0_wr_last(g_stack[0].wr_last),
+    .stk0_rsp_valid(g_stack[0].rsp_valid),
+    .stk0_rsp_ready(g_stack[0].rsp_ready),
+    .stk0_rsp_tag(g_stack[0].rsp_tag),
+    .stk0_rsp_data(g_stack[0].rsp_data),
+    .stk0_rsp_last(g_stack[0].rsp_last),
+    .stk0_rate(g_stack[0].rate),
+    .stk0_rate_ack(g_stack[0].rate_ack),
+    .stk1_cmd_valid(g_stack[1].cmd_valid),
+    .stk1_cmd_ready(g_stack[1].cmd_ready),
+    .stk1_cmd_op(g_stack[1].cmd_op),
+    .stk1_cmd_addr(g_stack[1].cmd_addr),
+    .stk1_cmd_tag(g_stack[1].cmd_tag),
+    .stk1_wr_valid(g_stack[1].wr_valid),
+    .stk1_wr_ready(g_stack[1].wr_ready),
+    .stk1_wr_data(g_stack[1].wr_data),
+    .stk1_wr_strb(g_stack[1].wr_strb),
+    .stk1_wr_last(g_stack[1].wr_last),
+    .stk1_rsp_valid(g_stack[1].rsp_valid),
+    .stk1_rsp_ready(g_stack[1].rsp_ready),
+    .stk1_rsp_tag(g_stack[1].rsp_tag),
+    .stk1_rsp_data(g_stack[1].rsp_data),
+    .stk1_rsp_last(g_stack[1].rsp_last),
+    .stk1_rate(g_stack[1].rate),
+    .stk1_rate_ack(g_stack[1].rate_ack),
+    .stk2_cmd_valid(g_stack[2].cmd_valid),
+    .stk2_cmd_ready(g_stack[2].cmd_ready),
+    .stk2_cmd_op(g_stack[2].cmd_op),
+    .stk2_cmd_addr(g_stack[2].cmd_addr),
+    .stk2_cmd_tag(g_stack[2].cmd_tag),
+    .stk2_wr_valid(g_stack[2].wr_valid),
+    .stk2_wr_ready(g_stack[2].wr_ready),
+    .stk2_wr_data(g_stack[2].wr_data),
+    .stk2_wr_strb(g_stack[2].wr_strb),
+    .stk2_wr_last(g_stack[2].wr_last),
+    .stk2_rsp_valid(g_stack[2].rsp_valid),
+    .stk2_rsp_ready(g_stack[2].rsp_ready),
+    .stk2_rsp_tag(g_stack[2].rsp_tag),
+    .stk2_rsp_data(g_stack[2].rsp_data),
+    .stk2_rsp_last(g_stack[2].rsp_last),
+    .stk2_rate(g_stack[2].rate),
+    .stk2_rate_ack(g_stack[2].rate_ack),
+    .stk3_cmd_valid(g_stack[3].cmd_valid),
+    .stk3_cmd_ready(g_stack[3].cmd_ready),
+    .stk3_cmd_op(g_stack[3].cmd_op),
+    .stk3_cmd_addr(g_stack[3].cmd_addr),
+    .stk3_cmd_tag(g_stack[3].cmd_tag),
+    .stk3_wr_valid(g_stack[3].wr_valid),
+    .stk3_wr_ready(g_stack[3].wr_ready),
+    .stk3_wr_data(g_stack[3].wr_data),
+    .stk3_wr_strb(g_stack[3].wr_strb),
+    .stk3_wr_last(g_stack[3].wr_last),
+    .stk3_rsp_valid(g_stack[3].rsp_valid),
+    .stk3_rsp_ready(g_stack[3].rsp_ready),
+    .stk3_rsp_tag(g_stack[3].rsp_tag),
+    .stk3_rsp_data(g_stack[3].rsp_data),
+    .stk3_rsp_last(g_stack[3].rsp_last),
+    .stk3_rate(g_stack[3].rate),
+    .stk3_rate_ack(g_stack[3].rate_ack),
+    .stk4_cmd_valid(g_stack[4].cmd_valid),
+    .stk4_cmd_ready(g_stack[4].cmd_ready),
+    .stk4_cmd_op(g_stack[4].cmd_op),
+    .stk4_cmd_addr(g_stack[4].cmd_addr),
+    .stk4_cmd_tag(g_stack[4].cmd_tag),
+    .stk4_wr_valid(g_stack[4].wr_valid),
+    .stk4_wr_ready(g_stack[4].wr_ready),
+    .stk4_wr_data(g_stack[4].wr_data),
+    .stk4_wr_strb(g_stack[4].wr_strb),
+    .stk4_wr_last(g_stack[4].wr_last),
+    .stk4_rsp_valid(g_stack[4].rsp_valid),
+    .stk4_rsp_ready(g_stack[4].rsp_ready),
+    .stk4_rsp_tag(g_stack[4].rsp_tag),
+    .stk4_rsp_data(g_stack[4].rsp_data),
+    .stk4_rsp_last(g_stack[4].rsp_last),
+    .stk4_rate(g_stack[4].rate),
+    .stk4_rate_ack(g_stack[4].rate_ack),
+    .stk5_cmd_valid(g_stack[5].cmd_valid),
+    .stk5_cmd_ready(g_stack[5].cmd_ready),
+    .stk5_cmd_op(g_stack[5].cmd_op),
+    .stk5_cmd_addr(g_stack[5].cmd_addr),
+    .stk5_cmd_tag(g_stack[5].cmd_tag),
+    .stk5_wr_valid(g_stack[5].wr_valid),
+    .stk5_wr_ready(g_stack[5].wr_ready),
+    .stk5_wr_data(g_stack[5].wr_data),
+    .stk5_wr_strb(g_stack[5].wr_strb),
+    .stk5_wr_last(g_stack[5].wr_last),
+    .stk5_rsp_valid(g_stack[5].rsp_valid),
+    .stk5_rsp_ready(g_stack[5].rsp_ready),
+    .stk5_rsp_tag(g_stack[5].rsp_tag),
+    .stk5_rsp_data(g_stack[5].rsp_data),
+    .stk5_rsp_last(g_stack[5].rsp_last),
+    .stk5_rate(g_stack[5].rate),
+    .stk5_rate_ack(g_stack[5].rate_ack),
+    .stk6_cmd_valid(g_stack[6].cmd_valid),
+    .stk6_cmd_ready(g_stack[6].cmd_ready),
+    .stk6_cmd_op(g_stack[6].cmd_op),
+    .stk6_cmd_addr(g_stack[6].cmd_addr),
+    .stk6_cmd_tag(g_stack[6].cmd_tag),
+    .stk6_wr_valid(g_stack[6].wr_valid),
+    .stk6_wr_ready(g_stack[6].wr_ready),
+    .stk6_wr_data(g_stack[6].wr_data),
+    .stk6_wr_strb(g_stack[6].wr_strb),
+    .stk6_wr_last(g_stack[6].wr_last),
+    .stk6_rsp_valid(g_stack[6].rsp_valid),
+    .stk6_rsp_ready(g_stack[6].rsp_ready),
+    .stk6_rsp_tag(g_stack[6].rsp_tag),
+    .stk6_rsp_data(g_stack[6].rsp_data),
+    .stk6_rsp_last(g_stack[6].rsp_last),
+    .stk6_rate(g_stack[6].rate),
+    .stk6_rate_ack(g_stack[6].rate_ack),
+    .stk7_cmd_valid(g_stack[7].cmd_valid),
+    .stk7_cmd_ready(g_stack[7].cmd_ready),
+    .stk7_cmd_op(g_stack[7].cmd_op),
+    .stk7_cmd_addr(g_stack[7].cmd_addr),
+    .stk7_cmd_tag(g_stack[7].cmd_tag),
+    .stk7_wr_valid(g_stack[7].wr_valid),
+    .stk7_wr_ready(g_stack[7].wr_ready),
+    .stk7_wr_data(g_stack[7].wr_data),
+    .stk7_wr_strb(g_stack[7].wr_strb),
+    .stk7_wr_last(g_stack[7].wr_last),
+    .stk7_rsp_valid(g_stack[7].rsp_valid),
+    .stk7_rsp_ready(g_stack[7].rsp_ready),
+    .stk7_rsp_tag(g_stack[7].rsp_tag),
+    .stk7_rsp_data(g_stack[7].rsp_data),
+    .stk7_rsp_last(g_stack[7].rsp_last),
+    .stk7_rate(g_stack[7].rate),
+    .stk7_rate_ack(g_stack[7].rate_ack),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ssu_fabric_driver u_fabric (
+    .clk(clk_core),
+    .req_valid(fab_req_valid),
+    .req_ready(fab_req_ready),
+    .req_write(fab_req_write),
+    .req_addr(fab_req_addr),
+    .req_id(fab_req_id),
+    .req_data(fab_req_data),
+    .req_be(fab_req_be),
+    .req_last(fab_req_last)
+  );
+
+  ssu_fabric_monitor u_monitor (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .req_ready(fab_req_ready),
+    .rsp_valid(fab_rsp_valid),
+    .rsp_ready(fab_rsp_ready),
+    .rsp_id(fab_rsp_id),
+    .rsp_data(fab_rsp_data),
+    .rsp_last(fab_rsp_last),
+    .rsp_err(fab_rsp_err)
+  );
+
+  ssu_register_driver u_registers (
+    .clk(clk_reg),
+    .rst_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  string test_name;
+  ssu_random test_random;
+  real watchdog_ns = 0.0;
+  int walk_expected = 0;
+  bit stall_loop_on = 1'b0;
+
+  // Watchdog
+  initial begin
+    watchdog_ns = 150000.0;
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns * clock_scale()) begin
+        $display("ERROR at %t: watchdog expired in test %s", $realtime, test_name);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    core_period = clock_scale();
+    far_memory = new();
+    reference = new();
+    reference.reset_margin = 20.0 * core_period;
+    reference.trace = $test$plusargs("trace");
+    test_random = new(seed, 3);
+    controller_defaults();
+    fabric_defaults();
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "retire": test_retire();
+      "reset_core": test_reset_core();
+      "reset_stack": test_reset_stack();
+      "reset_reg": test_reset_reg();
+      "rate": test_rate();
+      "hold_full": test_hold_full();
+      "retire_core_reset": test_retire_core_reset();
+      "registers": test_registers();
+      "random": test_random_mix();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Common steps
+
+  function automatic void fabric_defaults();
+    traffic_on = 1'b0;
+    gap_percent = 20;
+    beat_gap_percent = 10;
+    write_percent = 50;
+    partial_percent = 15;
+    focus_percent = 0;
+    fabric_ready_percent = 85;
+    address_pool.delete();
+    focus_pool.delete();
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fabric_open(string after);
+    int cycles;
+    cycles = 0;
+    while (fab_req_ready !== 1'b1) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 4000) begin
+        report_error($sformatf("fab_req_ready never rose after %s", after));
+        return;
+      end
+    end
+    $display("%t: fabric open %0d cycles after %s%s", $realtime, cycles, after, when(fab_req_valid === 1'b1, ", request taken in its first ready cycle"));
+  endtask
+
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_stk_n = 8'h00;
+    #(40.3 * core_period);
+    rst_reg_n = 1'b1;
+    for (int n = 0; n < STACKS; n++) begin
+      #(0.37 * core_period);
+      rst_stk_n[n] = 1'b1;
+    end
+    #(2.1 * core_period);
+    rst_core_n = 1'b1;
+    wait_fabric_open("power-on reset");
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b0;
+    $display("%t: rst_core_n asserted, %0d requests outstanding", $realtime, reference.outstanding_count());
+    repeat (cycles) @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b1;
+    wait_fabric_open("rst_core_n");
+  endtask
+
+  task automatic pulse_stack_reset(int port, int cycles);
+    #(0.21 * core_period);
+    rst_stk_n[port] = 1'b0;
+    $display("%t: rst_stk_n_%0d asserted", $realtime, port);
+    #(cycles * 1.25 * core_period);
+    rst_stk_n[port] = 1'b1;
+  endtask
+
+  task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
+    u_registers.read_register(addr, data);
+  endtask
+
+  task automatic write_reg(input logic [15:0] addr, input logic [31:0] data);
+    u_registers.write_register(addr, data);
+  endtask
+
+  task automatic expect_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      report_error($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, addr, data, value, mask));
+    end
+  endtask
+
+  // Change port rates and wait until status and pins follow
+  task automatic set_rates(input logic [7:0] mask);
+    logic [31:0] status;
+    int polls;
+    for (int s = 0; s < STACKS; s++) begin
+      requested_rate[s] = mask[s];
+    end
+    $display("%t: RATE_SEL <= %02h", $realtime, mask);
+    write_reg(REG_RATE_SEL, {24'b0, mask});
+    polls = 0;
+    do begin
+      repeat (4) @(posedge clk_reg);
+      read_reg(REG_RATE_STATUS, status);
+      polls++;
+    end while ((status[7:0] !== mask || status[15:8] !== 8'h00) && polls < 100);
+    if (status[7:0] !== mask || status[15:8] !== 8'h00) begin
+      report_error($sformatf("RATE_STATUS reads %04h after a rate change to %02h", status[15:0], mask));
+    end
+    if (stk_rate_pins !== mask) begin
+      report_error($sformatf("stk_rate pins are %02h after a rate change to %02h", stk_rate_pins, mask));
+    end
+    expect_reg(REG_RATE_SEL, 32'hFF, {24'b0, mask}, "rate select read back");
+    $display("%t: ports run at rates %02h", $realtime, stk_rate_pins);
+  endtask
+
+  task automatic retire(input logic [2:0] stack);
+    reference.start_retire(stack);
+    walk_expected = reference.walk_moved;
+    $display("%t: retiring stack %0d, %0d groups to move", $realtime, stack, walk_expected);
+    write_reg(REG_RETIRE, 32'h8000_0000 | 32'(stack));
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h1, "walk status after an accepted retire");
+    expect_reg(REG_RETIRE, 32'h7, 32'(stack), "retire stack read back");
+  endtask
+
+  // Poll the walk until it ends
+  task automatic wait_walk(input real limit_ns);
+    logic [31:0] status;
+    logic [31:0] moved;
+    int last_moved;
+    int last_group;
+    realtime start;
+    start = $realtime;
+    last_moved = 0;
+    last_group = 0;
+    forever begin
+      repeat (40) @(posedge clk_reg);
+      read_reg(REG_WALK_STATUS, status);
+      read_reg(REG_WALK_MOVED, moved);
+      if (int'(moved[12:0]) < last_moved || int'(moved[12:0]) > walk_expected) begin
+        report_error($sformatf("WALK_MOVED reads %0d after %0d, walk moves %0d", moved[12:0], last_moved, walk_expected));
+      end
+      last_moved = moved[12:0];
+      if (!status[0]) begin
+        break;
+      end
+      if (int'(status[27:16]) < last_group) begin
+        report_error($sformatf("WALK_STATUS current group went back from %03h to %03h", last_group, status[27:16]));
+      end
+      last_group = status[27:16];
+      check_walk_group(status[27:16]);
+      if ($realtime - start > limit_ns * core_period) begin
+        report_error($sformatf("walk of stack %0d not finished after %0.0f ns, %0d of %0d groups moved", reference.walk_stack, limit_ns, moved[12:0], walk_expected));
+        return;
+      end
+    end
+    expect_reg(REG_WALK_MOVED, 32'h1FFF, 32'(walk_expected), "groups moved at the end of a walk");
+    expect_reg(REG_WALK_STATUS, 32'h0FFF_0001, 32'h0FFF_0000, "walk status at the end of a walk");
+    void'(reference.finish_retire());
+    expect_reg(REG_RETIRED, 32'hFF, {24'b0, reference.retired}, "retired mask at the end of a walk");
+    $display("%t: walk of stack %0d done after %0.1f us, %0d groups moved", $realtime, reference.walk_stack, ($realtime - start) / 1000.0, walk_expected);
+  endtask
+
+  // Every group below the one that the walk has reached has moved
+  function automatic void check_walk_group(input group_t reached);
+    for (int g = 0; g < int'(reached); g++) begin
+      if (reference.walk_member[g] && !reference.flush_completed[g]) begin
+        report_error($sformatf("WALK_STATUS shows group %03h reached but group %03h of the walk has not been flushed", reached, g));
+        return;
+      end
+    end
+  endfunction
+
+  // Poll until the walk has moved a number of groups
+  task automatic wait_moved(input int groups, input int limit_cycles);
+    logic [31:0] moved;
+    logic [31:0] status;
+    int cycles;
+    cycles = 0;
+    do begin
+      repeat (20) @(posedge clk_reg);
+      cycles += 100;
+      read_reg(REG_WALK_MOVED, moved);
+      read_reg(REG_WALK_STATUS, status);
+      if (status[0]) begin
+        check_walk_group(status[27:16]);
+      end
+    end while (int'(moved[12:0]) < groups && cycles < limit_cycles);
+    if (int'(moved[12:0]) < groups) begin
+      report_error($sformatf("walk of stack %0d moved only %0d groups in %0d cycles, expected %0d", reference.walk_stack, moved[12:0], cycles, groups));
+    end else begin
+      $display("%t: walk of stack %0d has moved %0d groups", $realtime, reference.walk_stack, moved[12:0]);
+    end
+  endtask
+
+  task automatic wait_until_flush(input group_t group, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!reference.flush_seen[group] && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!reference.flush_seen[group]) begin
+      report_error($sformatf("no flush of group %03h within %0d cycles", group, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_until_landed(input group_t group, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!reference.landed[group] && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!reference.landed[group]) begin
+      report_error($sformatf("no request for group %03h reached its new stack within %0d cycles", group, limit_cycles));
+    end
+  endtask
+
+  task automatic wait_script_sent();
+    int cycles;
+    cycles = 0;
+    while ((scripted.size() > 0 || !u_fabric.idle()) && cycles < 20000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+  endtask
+
+  // Stop traffic and wait for every response
+  task automatic drain(input int limit_cycles);
+    int cycles;
+    traffic_on = 1'b0;
+    stall_loop_on = 1'b0;
+    cycles = 0;
+    while ((scripted.size() > 0 || !u_fabric.idle() || reference.outstanding_count() > 0) && cycles < limit_cycles) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (reference.outstanding_count() > 0 || scripted.size() > 0) begin
+      report_error($sformatf("%0d requests never got a response:%s", reference.outstanding_count(), reference.outstanding_summary()));
+    end
+  endtask
+
+  task automatic finish_run();
+    drain(30000);
+    if (reference.walking) begin
+      $display("note: the walk of stack %0d was still running at the end", reference.walk_stack);
+    end
+    if (reference.reads_checked < 10) begin
+      report_error($sformatf("only %0d read responses were checked", reference.reads_checked));
+    end
+    $display("requests %0d, answered %0d, error responses %0d, dropped by core reset %0d, reads checked %0d, flushes %0d of %0d answered",
+             reference.accepted, reference.completed_ok, reference.completed_err, reference.dropped_count, reference.reads_checked,
+             reference.flushes_done, reference.flushes_sent);
+    $display("simulated %0.2f us", $realtime / 1000.0);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // Address pools
+
+  function automatic line_addr_t line_in_group(input group_t group);
+    return address_in_group(group, 30'(test_random.next64()));
+  endfunction
+
+  function automatic group_t nth_group_of_stack(input int stack, input int index);
+    int found;
+    found = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (stack_of(group_t'(g), reference.retired) == 3'(stack)) begin
+        if (found == index) begin
+          return group_t'(g);
+        end
+        found++;
+      end
+    end
+    return '0;
+  endfunction
+
+  function automatic void pool_random(input int count);
+    address_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      address_pool.push_back(line_in_group(group_t'(test_random.below(GROUPS))));
+    end
+  endfunction
+
+  // Lines whose groups avoid one stack
+  function automatic void pool_avoiding(input int stack, input int count);
+    group_t group;
+    address_pool.delete();
+    while (address_pool.size() < count) begin
+      group = group_t'(test_random.below(GROUPS));
+      if (stack_of(group, reference.retired) != 3'(stack)) begin
+        address_pool.push_back(line_in_group(group));
+      end
+    end
+  endfunction
+
+  function automatic void focus_on_stack(input int stack, input int count);
+    group_t group;
+    focus_pool.delete();
+    while (focus_pool.size() < count) begin
+      group = group_t'(test_random.below(GROUPS));
+      if (stack_of(group, reference.retired) == 3'(stack)) begin
+        focus_pool.push_back(line_in_group(group));
+      end
+    end
+  endfunction
+
+  function automatic void focus_on_group(input group_t group, input int count);
+    focus_pool.delete();
+    for (int i = 0; i < count; i++) begin
+      focus_pool.push_back(line_in_group(group));
+    end
+  endfunction
+
+  function automatic void script(input bit write, input line_addr_t addr);
+    scripted_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = test_random.line();
+    request.enables = test_random.chance(20) ? line_mask_t'(test_random.next64()) : '1;
+    scripted.push_back(request);
+  endfunction
+
+  // Credit stalls on random ports
+  task automatic stall_loop();
+    int port;
+    while (stall_loop_on) begin
+      wait_core(test_random.range(100, 300));
+      port = test_random.below(STACKS);
+      cmd_stall[port] = 1'b1;
+      wait_core(test_random.range(60, 160));
+      cmd_stall[port] = 1'b0;
+    end
+  endtask
+
+  // Tests
+
+  task automatic measure_window(input int cycles, input string figure);
+    int first;
+    first = u_fabric.accepted;
+    wait_core(cycles);
+    $display("FIGURE %s %0.1f", figure, 1000.0 * real'(u_fabric.accepted - first) / real'(cycles));
+  endtask
+
+  task automatic test_workload();
+    pool_random(2048);
+    gap_percent = 0;
+    beat_gap_percent = 0;
+    write_percent = 50;
+    partial_percent = 10;
+    fabric_ready_percent = 98;
+    for (int s = 0; s < STACKS; s++) begin
+      cmd_ready_percent[s] = 98;
+      wr_ready_percent[s] = 98;
+      rsp_gap_percent[s] = 2;
+      latency_min[s] = 2;
+      latency_max[s] = 16;
+    end
+    traffic_on = 1'b1;
+    wait_core(500);
+    measure_window(3000, "requests_per_kcycle");
+    set_rates(8'hFF);
+    wait_core(300);
+    measure_window(2000, "requests_per_kcycle_reduced");
+  endtask
+
+  task automatic test_rate();
+    logic [7:0] masks[8] = '{8'h55, 8'hFF, 8'hAA, 8'h00, 8'h55, 8'hFF, 8'hAA, 8'h00};
+    pool_random(1024);
+    for (int s = 0; s < STACKS; s++) begin
+      ack_delay_max[s] = 40;
+    end
+    traffic_on = 1'b1;
+    foreach (masks[i]) begin
+      wait_core(300);
+      set_rates(masks[i]);
+    end
+    wait_core(500);
+  endtask
+
+  task automatic test_retire();
+    logic [2:0] stack;
+    group_t first_group;
+    group_t replay_group;
+    group_t stream_group;
+    line_addr_t first_lines[4];
+    line_addr_t replay_line;
+    int sent;
+    stack = 3'd5;
+    first_group = nth_group_of_stack(stack, 0);
+    replay_group = nth_group_of_stack(stack, 2);
+    stream_group = nth_group_of_stack(stack, 3);
+    pool_random(1024);
+    gap_percent = 30;
+    traffic_on = 1'b1;
+    wait_core(300);
+
+    // Write to the first group in flight while the old port has no credit
+    $display("%t: stack %0d stalled, writes to group %03h in flight", $realtime, stack, first_group);
+    cmd_stall[stack] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      script(1'b1, line_in_group(nth_group_of_stack(stack, 8 + i)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      first_lines[i] = line_in_group(first_group);
+      script(1'b1, first_lines[i]);
+    end
+    wait_core(150);
+    retire(stack);
+    wait_core(300);
+    cmd_stall[stack] = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      script(1'b0, first_lines[i]);
+    end
+    wait_script_sent();
+
+    // Credit stalls on random ports while the walker runs
+    stall_loop_on = 1'b1;
+    fork
+      stall_loop();
+    join_none
+
+    // Held writes, then reads of the last one's line across the end of replay
+    held_flush_group = replay_group;
+    focus_on_group(replay_group, 4);
+    focus_percent = 25;
+    wait_until_flush(replay_group, 20000);
+    wait_core(100);
+    focus_percent = 0;
+    replay_line = focus_pool[0];
+    script(1'b1, replay_line);
+    for (int i = 0; i < 100; i++) begin
+      script(1'b0, replay_line);
+    end
+    sent = u_fabric.accepted;
+    for (int cycles = 0; cycles < 300 && u_fabric.accepted - sent < 20; cycles++) begin
+      @(posedge clk_core);
+    end
+    $display("%t: flush of group %03h released with reads of line %011h streaming", $realtime, replay_group, replay_line);
+    held_flush_group = -1;
+    wait_script_sent();
+
+    // Stream of writes to the next group through its landing
+    focus_on_group(stream_group, 4);
+    focus_percent = 60;
+    write_percent = 80;
+    wait_until_landed(stream_group, 20000);
+    wait_core(300);
+    focus_percent = 0;
+    write_percent = 50;
+    $display("%t: group %03h landed under a stream of writes", $realtime, stream_group);
+
+    // Refuse a second retire while the walk is busy
+    write_reg(REG_RETIRE, 32'h8000_0001);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h3, "retire refused while a walk is busy");
+    expect_reg(REG_RETIRE, 32'h7, 32'(stack), "retiring stack after a refused command");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h00, "retired mask after a refused command");
+    wait_moved(24, 20000);
+    stall_loop_on = 1'b0;
+    wait_core(300);
+  endtask
+
+  task automatic test_reset_core();
+    logic [2:0] stack;
+    logic [2:0] new_stack;
+    group_t group;
+    line_addr_t lines[4];
+    int answered;
+    int flushes;
+    int cycles;
+    pool_random(1024);
+    traffic_on = 1'b1;
+
+    // Core reset alone in mid-traffic
+    wait_core(500);
+    pulse_core_reset(20);
+    wait_core(300);
+
+    // Reset after a first beat, with the second beat still to come
+    beat_gap_percent = 60;
+    do begin
+      @(posedge clk_core);
+    end while (!(fab_req_valid === 1'b1 && fab_req_ready === 1'b1 && fab_req_last === 1'b0));
+    $display("%t: first beat of ID %03h taken, resetting before its second beat", $realtime, fab_req_id);
+    #(0.3 * core_period);
+    rst_core_n = 1'b0;
+    wait_core(16);
+    #(0.3 * core_period);
+    rst_core_n = 1'b1;
+    wait_fabric_open("rst_core_n between beats");
+    beat_gap_percent = 10;
+    wait_core(300);
+
+    // Write commands accepted but none of their data taken
+    write_percent = 90;
+    for (int s = 0; s < STACKS; s++) begin
+      wr_stall[s] = 1'b1;
+    end
+    wait_core(150);
+    pulse_core_reset(20);
+    for (int s = 0; s < STACKS; s++) begin
+      wr_stall[s] = 1'b0;
+    end
+    write_percent = 50;
+    wait_core(400);
+
+    // Stack latency longer than the table fill
+    for (int s = 0; s < STACKS; s++) begin
+      latency_min[s] = 480;
+      latency_max[s] = 520;
+    end
+    wait_core(200);
+    pulse_core_reset(20);
+    for (int s = 0; s < STACKS; s++) begin
+      latency_min[s] = 2;
+      latency_max[s] = 24;
+    end
+    wait_core(1000);
+
+    // Core reset while held requests replay to the new stack
+    stack = 3'd2;
+    group = nth_group_of_stack(stack, 0);
+    new_stack = stack_of(group, reference.retired | (8'b1 << stack));
+    held_flush_group = group;
+    retire(stack);
+    wait_until_flush(group, 20000);
+    traffic_on = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_in_group(group);
+    end
+    for (int i = 0; i < 32; i++) begin
+      script(i % 5 != 4, lines[i % 4]);
+    end
+    wait_script_sent();
+    wait_core(40);
+    cmd_ready_percent[new_stack] = 15;
+    held_flush_group = -1;
+    wait_until_landed(group, 20000);
+    answered = reference.completed_ok;
+    for (cycles = 0; cycles < 5000 && reference.completed_ok - answered < 3; cycles++) begin
+      @(posedge clk_core);
+    end
+    $display("%t: %0d held requests still outstanding during replay", $realtime, reference.outstanding_count());
+    flushes = flushes_accepted[stack];
+    pulse_core_reset(16);
+    cmd_ready_percent[new_stack] = 85;
+    for (int i = 0; i < 4; i++) begin
+      script(1'b0, lines[i]);
+    end
+    traffic_on = 1'b1;
+
+    // The interrupted walk resumes
+    cycles = 0;
+    while (flushes_accepted[stack] < flushes + 2 && cycles < 20000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (flushes_accepted[stack] < flushes + 2) begin
+      report_error($sformatf("walk of stack %0d did not resume after the core reset", stack));
+    end
+    wait_core(300);
+  endtask
+
+  task automatic test_reset_stack();
+    logic [2:0] stack;
+    group_t group;
+    int flushes;
+    int cycles;
+    pool_random(1024);
+    traffic_on = 1'b1;
+    set_rates(8'h08);
+
+    // Each stack reset alone, with traffic aimed at its port
+    for (int n = 0; n < STACKS; n++) begin
+      focus_on_stack(n, 64);
+      focus_percent = 60;
+      wait_core(200);
+      pulse_stack_reset(n, 16);
+      wait_core(200);
+      if (n == 3) begin
+        if (stk_rate_pins[3] !== 1'b0) begin
+          report_error("stack 3 did not return to full rate at its reset");
+        end
+        repeat (30) @(posedge clk_reg);
+        expect_reg(REG_RATE_STATUS, 32'h0808, 32'h0000, "rate status after the reset of stack 3");
+        expect_reg(REG_RATE_SEL, 32'hFF, 32'h08, "rate select kept over the reset of stack 3");
+        set_rates(8'h08);
+      end
+    end
+    focus_percent = 0;
+
+    // Stack reset while a flush is outstanding
+    stack = 3'd6;
+    group = nth_group_of_stack(stack, 0);
+    held_flush_group = group;
+    retire(stack);
+    wait_until_flush(group, 20000);
+    flushes = flushes_accepted[stack];
+    wait_core(30);
+    pulse_stack_reset(stack, 16);
+    held_flush_group = -1;
+    cycles = 0;
+    while (flushes_accepted[stack] == flushes && cycles < 5000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (flushes_accepted[stack] == flushes) begin
+      report_error($sformatf("flush of group %03h not sent again after the reset of stack %0d", group, stack));
+    end else if (reference.last_flush_group != int'(group)) begin
+      report_error($sformatf("walk went on to group %03h after the flush of group %03h was lost", reference.last_flush_group, group));
+    end else begin
+      $display("%t: flush of group %03h sent again %0d cycles after the reset", $realtime, group, cycles);
+    end
+    wait_moved(4, 20000);
+    wait_core(300);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] moved_before;
+    pool_random(512);
+    gap_percent = 40;
+    traffic_on = 1'b1;
+    set_rates(8'h24);
+    retire(3'd1);
+    wait_moved(6, 20000);
+    read_reg(REG_WALK_MOVED, moved_before);
+
+    // Register reset alone in a walk, with an access in the first cycle after it
+    @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b0;
+    $display("%t: rst_reg_n asserted", $realtime);
+    repeat (10) @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b1;
+    u_registers.access_now(1'b0, REG_RATE_SEL, '0, data);
+    if (data[7:0] !== 8'h24) begin
+      report_error($sformatf("RATE_SEL reads %02h in the first access after the register reset, expected 24", data[7:0]));
+    end
+    repeat (30) @(posedge clk_reg);
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0024, "rate status after the register reset");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h00, "retired mask after the register reset");
+    expect_reg(REG_RETIRE, 32'h7, 32'h1, "retiring stack after the register reset");
+    expect_reg(REG_WALK_STATUS, 32'h7, 32'h5, "walk status after the register reset");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the register reset");
+    read_reg(REG_WALK_MOVED, data);
+    if (data[12:0] < moved_before[12:0]) begin
+      report_error($sformatf("WALK_MOVED reads %0d after the register reset, %0d before", data[12:0], moved_before[12:0]));
+    end
+    if (stk_rate_pins !== 8'h24) begin
+      report_error($sformatf("stk_rate pins are %02h after the register reset, expected 24", stk_rate_pins));
+    end
+
+    // The walk goes on and rates can still change
+    wait_moved(int'(data[12:0]) + 4, 20000);
+    set_rates(8'h04);
+    wait_core(200);
+  endtask
+
+  task automatic test_hold_full();
+    logic [2:0] stack;
+    group_t group;
+    line_addr_t lines[4];
+    int base;
+    int last;
+    int quiet;
+    int parked;
+    stack = 3'd2;
+    group = nth_group_of_stack(stack, 0);
+    pool_avoiding(stack, 512);
+    gap_percent = 50;
+    traffic_on = 1'b1;
+    held_flush_group = group;
+    retire(stack);
+    wait_until_flush(group, 20000);
+    traffic_on = 1'b0;
+    wait_script_sent();
+    wait_core(100);
+
+    // Requests to other groups pass the parked ones
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_in_group(group);
+    end
+    for (int i = 0; i < 10; i++) begin
+      script(1'b1, lines[i % 4]);
+    end
+    for (int i = 0; i < 20; i++) begin
+      script(test_random.chance(50), address_pool[test_random.below(address_pool.size())]);
+    end
+    wait_script_sent();
+    base = 0;
+    while (reference.outstanding_count() > 10 && base < 2000) begin
+      @(posedge clk_core);
+      base++;
+    end
+    if (reference.outstanding_count() != 10) begin
+      report_error($sformatf("%0d requests outstanding with 10 parked: other groups waited behind the moving group", reference.outstanding_count()));
+    end
+
+    // Fill the hold buffer and see the fabric stop
+    base = u_fabric.accepted;
+    for (int i = 0; i < 90; i++) begin
+      script(test_random.chance(70), lines[i % 4]);
+    end
+    last = u_fabric.accepted;
+    quiet = 0;
+    while (quiet < 300) begin
+      @(posedge clk_core);
+      quiet = u_fabric.accepted == last ? quiet + 1 : 0;
+      last = u_fabric.accepted;
+    end
+    parked = 10 + u_fabric.accepted - base;
+    $display("%t: %0d requests to group %03h accepted while its flush is held", $realtime, parked, group);
+    if (parked < 64) begin
+      report_error($sformatf("fabric stopped after %0d requests to the moving group, the hold buffer holds 64", parked));
+    end
+    if (parked > 68) begin
+      report_error($sformatf("fabric took %0d requests to the moving group, more than the hold buffer and the stages before it", parked));
+    end
+    if (fab_req_valid !== 1'b1 || fab_req_ready !== 1'b0) begin
+      report_error("fabric not held off with the hold buffer full");
+    end
+
+    // Release the flush so that the held requests replay
+    held_flush_group = -1;
+    wait_script_sent();
+    traffic_on = 1'b1;
+    wait_core(1000);
+  endtask
+
+  // The one run that waits for a whole walk
+  task automatic test_retire_core_reset();
+    logic [31:0] data;
+    pool_random(1024);
+    gap_percent = 40;
+    traffic_on = 1'b1;
+    set_rates(8'h41);
+    retire(3'd3);
+
+    // Light traffic through most of the walk keeps the run short
+    wait_moved(16, 20000);
+    gap_percent = 85;
+    wait_walk(80000.0);
+    gap_percent = 40;
+
+    // A retired stack is refused
+    write_reg(REG_RETIRE, 32'h8000_0003);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h2, "retire of a retired stack refused");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h08, "retired mask after a second retire of stack 3");
+    write_reg(REG_RETIRE, 32'h0000_0002);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h2, "retire write without start");
+    expect_reg(REG_RETIRE, 32'h7, 32'h3, "retiring stack after a write without start");
+
+    // Core reset alone, after which the retired stack gets no request
+    wait_core(300);
+    pulse_core_reset(20);
+    wait_core(1500);
+    expect_reg(REG_RETIRED, 32'hFF, 32'h08, "retired mask after a core reset");
+    expect_reg(REG_WALK_STATUS, 32'h1, 32'h0, "walk status after a core reset");
+
+    // Register reset alone, with rates and the retired mask kept
+    @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b0;
+    $display("%t: rst_reg_n asserted", $realtime);
+    repeat (10) @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b1;
+    u_registers.access_now(1'b0, REG_RETIRED, '0, data);
+    if (data[7:0] !== 8'h08) begin
+      report_error($sformatf("RETIRED reads %02h in the first access after the register reset, expected 08", data[7:0]));
+    end
+    repeat (30) @(posedge clk_reg);
+    expect_reg(REG_RATE_SEL, 32'hFF, 32'h41, "rate select after the register reset");
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0041, "rate status after the register reset");
+    expect_reg(REG_RETIRE, 32'h7, 32'h3, "retiring stack after the register reset");
+    expect_reg(REG_WALK_MOVED, 32'h1FFF, 32'(walk_expected), "groups moved after the register reset");
+    expect_reg(REG_WALK_STATUS, 32'h5, 32'h4, "walk status after the register reset");
+    if (stk_rate_pins !== 8'h41) begin
+      report_error($sformatf("stk_rate pins are %02h after the register reset, expected 41", stk_rate_pins));
+    end
+    wait_core(500);
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] unused[6] = '{16'h000C, 16'h0020, 16'h0024, 16'h0100, 16'h8000, 16'hFFFC};
+    logic [31:0] status;
+    logic [31:0] busy_seen;
+    pool_random(256);
+    gap_percent = 70;
+    traffic_on = 1'b1;
+
+    // Reset values and unused addresses
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_reg(REG_RATE_SEL, 32'hFF, 32'h00, "rate select after reset");
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0000, "rate status after reset");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h00, "retired mask after reset");
+    expect_reg(REG_WALK_STATUS, 32'h7, 32'h4, "walk status after reset");
+    expect_reg(REG_WALK_MOVED, 32'h1FFF, 32'h0, "groups moved after reset");
+    expect_reg(REG_RETIRE, 32'h7, 32'h0, "retiring stack before any command");
+    foreach (unused[i]) begin
+      expect_reg(unused[i], 32'hFFFF_FFFF, 32'h0, "unused address");
+    end
+
+    // Writes to read-only and unused addresses change nothing
+    foreach (unused[i]) begin
+      write_reg(unused[i], 32'hFFFF_FFFF);
+    end
+    write_reg(REG_ID, 32'h0);
+    write_reg(REG_RATE_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_RETIRED, 32'hFFFF_FFFF);
+    write_reg(REG_WALK_STATUS, 32'hFFFF_FFFF);
+    write_reg(REG_WALK_MOVED, 32'hFFFF_FFFF);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after writes");
+    expect_reg(REG_RATE_SEL, 32'hFF, 32'h00, "rate select after writes elsewhere");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h00, "retired mask after writes");
+    expect_reg(REG_WALK_STATUS, 32'h7, 32'h4, "walk status after writes");
+    expect_reg(REG_WALK_MOVED, 32'h1FFF, 32'h0, "groups moved after writes");
+    foreach (unused[i]) begin
+      expect_reg(unused[i], 32'hFFFF_FFFF, 32'h0, "unused address after a write");
+    end
+    if (stk_rate_pins !== 8'h00) begin
+      report_error("a write to a read-only register changed a port rate");
+    end
+
+    // Rate select, with change-in-progress bits only on the ports that change
+    for (int s = 0; s < STACKS; s++) begin
+      requested_rate[s] = s == 0 || s == 7;
+    end
+    write_reg(REG_RATE_SEL, 32'h81);
+    busy_seen = '0;
+    repeat (6) begin
+      read_reg(REG_RATE_STATUS, status);
+      busy_seen |= status;
+    end
+    if ((busy_seen[15:8] & 8'h7E) != 0 || (busy_seen[7:0] & 8'h7E) != 0) begin
+      report_error($sformatf("RATE_STATUS showed %04h while only ports 0 and 7 changed", busy_seen[15:0]));
+    end
+    set_rates(8'h81);
+    set_rates(8'h00);
+
+    // Retire status while busy, and a write without start
+    retire(3'd4);
+    write_reg(REG_RETIRE, 32'h0000_0006);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h1, "retire write without start during a walk");
+    expect_reg(REG_RETIRE, 32'h7, 32'h4, "retiring stack after a write without start");
+    write_reg(REG_RETIRE, 32'h8000_0006);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h3, "retire refused while a walk is busy");
+    expect_reg(REG_RETIRE, 32'h7, 32'h4, "retiring stack after a refused command");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h00, "retired mask after a refused command");
+    wait_moved(8, 20000);
+    expect_reg(REG_WALK_STATUS, 32'h3, 32'h3, "refusal flag kept during the walk");
+    wait_core(200);
+  endtask
+
+  task automatic test_random_mix();
+    bit retire_started;
+    logic [2:0] stack;
+    int choice;
+    gap_percent = test_random.range(0, 50);
+    beat_gap_percent = test_random.range(0, 30);
+    write_percent = test_random.range(30, 70);
+    partial_percent = test_random.range(0, 40);
+    fabric_ready_percent = test_random.range(50, 100);
+    pool_random(test_random.range(64, 2048));
+    for (int s = 0; s < STACKS; s++) begin
+      cmd_ready_percent[s] = test_random.range(40, 100);
+      wr_ready_percent[s] = test_random.range(40, 100);
+      latency_min[s] = test_random.range(1, 10);
+      latency_max[s] = latency_min[s] + test_random.range(0, 60);
+    end
+    traffic_on = 1'b1;
+    retire_started = 1'b0;
+    for (int step = 0; step < 8; step++) begin
+      wait_core(test_random.range(200, 700));
+      choice = test_random.below(6);
+      case (choice)
+        0: set_rates(8'(test_random.next64()));
+        1: pulse_stack_reset(test_random.below(STACKS), test_random.range(14, 40));
+        2: pulse_core_reset(test_random.range(16, 40));
+        3: begin
+          stall_loop_on = 1'b1;
+          fork
+            stall_loop();
+          join_none
+        end
+        4: begin
+          if (!retire_started) begin
+            stack = 3'(test_random.below(STACKS));
+            retire(stack);
+            retire_started = 1'b1;
+          end
+        end
+        default: begin
+          gap_percent = test_random.range(0, 50);
+          write_percent = test_random.range(30, 70);
+        end
+      endcase
+    end
+    stall_loop_on = 1'b0;
+    if (retire_started) begin
+      wait_moved(4, 20000);
+    end
+    wait_core(300);
+  endtask
+
+endmodule
