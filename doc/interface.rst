@@ -358,6 +358,12 @@ effects.
    mask, the retiring stack and the walk's progress from the core domain and
    the ports, so no port changes rate and no retirement is lost.
 
+While ``rst_core_n`` is held, register accesses are still acknowledged within
+16 ``clk_reg`` cycles, and the walk registers read the last state that the
+register domain holds. When ``rst_core_n`` and ``rst_reg_n`` are asserted
+together, as at power-on, no domain holds the retirement state, and the slice
+starts with no stack retired.
+
 Each reset must stay low for at least 16 ``clk_core`` cycles and for at least
 4 edges of the stack clock that runs. Both clocks of stack N must run while
 ``rst_stk_n_N`` is low. Shorter resets can leave one side of a FIFO out of

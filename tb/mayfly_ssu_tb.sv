@@ -458,11 +458,18 @@ module mayfly_ssu_tb;
   endtask
 
   task automatic power_on_reset();
+    logic [31:0] data;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     rst_stk_n = 8'h00;
     #(40.3 * core_period);
     rst_reg_n = 1'b1;
+
+    // Read a register at once while the core domain is still in reset
+    u_registers.access_now(1'b0, REG_ID, '0, data);
+    if (data !== ID_VALUE) begin
+      report_error($sformatf("ID reads %08h in the first access after the register reset, with rst_core_n asserted", data));
+    end
     for (int n = 0; n < STACKS; n++) begin
       #(0.37 * core_period);
       rst_stk_n[n] = 1'b1;
@@ -1162,11 +1169,11 @@ module mayfly_ssu_tb;
     set_rates(8'h41);
     retire(3'd3);
 
-    // Light traffic through most of the walk keeps the run short
+    // Stop traffic after the first groups to keep the run short
     wait_moved(16, 20000);
-    gap_percent = 85;
+    traffic_on = 1'b0;
     wait_walk(80000.0);
-    gap_percent = 40;
+    traffic_on = 1'b1;
 
     // A retired stack is refused
     write_reg(REG_RETIRE, 32'h8000_0003);
