@@ -5,11 +5,15 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 source $::env(FLOW_DIR)/$level/settings.tcl
 
-# Pick the corner of this session
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# Pick the corners of this session; the first one leads
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+}
+set corner [lindex $corners 0]
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 
 # Name the views
@@ -26,25 +30,32 @@ foreach macro $sram_macros {
 }
 foreach hard_block $hard_blocks {
   lappend macro_lefs $::env(BLOCK_VIEWS)/$hard_block.lef
-  lappend macro_libs $::env(BLOCK_VIEWS)/${hard_block}_$corner.lib
 }
 
-# Read the cell libraries of this corner
+# Read the libraries of each corner under the corner's name
+define_corners {*}$corners
 set vt_names {L LVT SL SLVT}
-foreach vt $threshold_flavors {
-  set name [dict get $vt_names $vt]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner_tag}_nldm_2*.lib.gz]] 0]
+foreach corner_name $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner_name]
+  set scene [list -corner $corner_name]
+  foreach vt $threshold_flavors {
+    set name [dict get $vt_names $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${name}_${corner_tag}_nldm_220123.lib
-}
 
-# Read the port driver's library, which the constraints name
-read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_tag}_nldm_220122.lib.gz
+  # Read the port driver's library, which the constraints name
+  read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 
-# Read the macros' views; the SRAMs have one typical view for every corner
-foreach lib $macro_libs {
-  read_liberty $lib
+  # Read the macros' views; the SRAMs have one typical view for every corner
+  foreach lib $macro_libs {
+    read_liberty {*}$scene $lib
+  }
+  foreach hard_block $hard_blocks {
+    read_liberty {*}$scene $::env(BLOCK_VIEWS)/${hard_block}_$corner_name.lib
+  }
 }
 
 # Stop on constraints that match nothing
@@ -164,4 +175,25 @@ proc scanned_cell_area {} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return [list $area $flops]
+}
+
+# Return the words of an optional flow variable, empty when it is unset
+proc flow_option {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+# Write each clock's insertion and skew at every corner
+proc report_clock_trees {file} {
+  log_begin $file
+  foreach clock [all_clocks] {
+    foreach corner_name $::corners {
+      puts "Clock [get_name $clock], corner $corner_name"
+      report_clock_latency -clock $clock -corner $corner_name -digits 1
+      report_clock_skew -clock $clock -corner $corner_name -digits 1
+    }
+  }
+  log_end
 }

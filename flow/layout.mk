@@ -12,6 +12,14 @@ SDC_ssu_port ?= constraints/ssu_port/flow.sdc
 SDC_mayfly_ssu ?= constraints/mayfly_ssu/flow.sdc
 PORT_VIEWS := $(LAYOUT)/ssu_port/abstract
 PORT_CORNERS := slow typical fast
+# Cell views for the GDS merge, in the threshold flavors that the levels use
+PYTHON_EXE ?= python3
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LAYERS := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# Repair after the tree sees both corners at once
+TIMING_CORNERS := CORNERS="slow fast"
 
 # Content stamps: a stamp is rewritten only when its file's content changes,
 # so a stage runs again only for a real change in one of its inputs
@@ -60,13 +68,43 @@ $(LAYOUT)/$(1)/6_detail_place.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.t
 
 endef
 
+# Stages after placement, partition only so far
+define route_stages
+$(LAYOUT)/$(1)/7_clock_tree.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/clock_tree.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/6_detail_place.odb $(2))
+	$$(call run_stage,$(1),flow/clock_tree.tcl,$(LAYOUT)/$(1)/6_detail_place.odb,$(TIMING_CORNERS))
+
+$(LAYOUT)/$(1)/8_global_route.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/global_route.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/7_clock_tree.odb $(2))
+	$$(call run_stage,$(1),flow/global_route.tcl,$(LAYOUT)/$(1)/7_clock_tree.odb,$(TIMING_CORNERS))
+
+$(LAYOUT)/$(1)/9_detail_route.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/detail_route.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/8_global_route.odb $(2))
+	$$(call run_stage,$(1),flow/detail_route.tcl,$(LAYOUT)/$(1)/8_global_route.odb,$(TIMING_CORNERS))
+
+$(LAYOUT)/$(1)/10_fill.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/fill.tcl $(LAYOUT)/$(1)/9_detail_route.odb $(2))
+	$$(call run_stage,$(1),flow/fill.tcl,$(LAYOUT)/$(1)/9_detail_route.odb)
+
+$(LAYOUT)/$(1)/11_eco.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/eco.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/10_fill.odb $(2))
+	$$(call run_stage,$(1),flow/eco.tcl,$(LAYOUT)/$(1)/10_fill.odb,$(TIMING_CORNERS))
+
+# The final stage writes final.def and final.v beside final.odb
+$(LAYOUT)/$(1)/final.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/final.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/11_eco.odb $(2))
+	$$(call run_stage,$(1),flow/final.tcl,$(LAYOUT)/$(1)/11_eco.odb,$(TIMING_CORNERS))
+
+$(LAYOUT)/$(1)/final.gds: $(call sums,scripts/merge_gds.py $(LAYOUT)/$(1)/final.odb)
+	@echo "layout $(1): final.gds"
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT)/$(1)/final.def --tech $(KIT_LAYERS) \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	  --out $$@ > $(LAYOUT)/$(1)/logs/final_gds.log 2>&1 || { tail -20 $(LAYOUT)/$(1)/logs/final_gds.log; exit 1; }
+
+endef
+
 $(eval $(call layout_stages,ssu_port,))
 $(eval $(call layout_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib))
+$(eval $(call route_stages,ssu_port,))
 
 .PHONY: global-place-port global-place-top layout-port layout-top
 global-place-port: $(LAYOUT)/ssu_port/4_global_place.odb
 global-place-top: $(LAYOUT)/mayfly_ssu/4_global_place.odb
-layout-port: $(LAYOUT)/ssu_port/6_detail_place.odb
+layout-port: $(LAYOUT)/ssu_port/final.gds views
 layout-top: $(LAYOUT)/mayfly_ssu/6_detail_place.odb
 
 # Partition abstract: timing views are written one corner to a session,
@@ -75,13 +113,13 @@ $(PORT_VIEWS)/abstract.sdc: $(call sums,$(SDC_ssu_port))
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $(SDC_ssu_port) > $@
 
-$(PORT_VIEWS)/ssu_port.lef: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(LAYOUT)/ssu_port/6_detail_place.odb)
+$(PORT_VIEWS)/ssu_port.lef: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(LAYOUT)/ssu_port/final.odb)
 	@mkdir -p $(dir $@)
-	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/6_detail_place.odb,OUT_LEF=$@)
+	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/final.odb,OUT_LEF=$@)
 
-$(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ssu_port_$(corner).lib): $(PORT_VIEWS)/ssu_port_%.lib: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(PORT_VIEWS)/abstract.sdc $(LAYOUT)/ssu_port/6_detail_place.odb)
+$(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ssu_port_$(corner).lib): $(PORT_VIEWS)/ssu_port_%.lib: $(call sums,flow/kit.tcl flow/ssu_port/settings.tcl flow/abstract.tcl $(PORT_VIEWS)/abstract.sdc $(LAYOUT)/ssu_port/final.odb)
 	@mkdir -p $(dir $@)
-	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/6_detail_place.odb,CORNER=$* OUT_LIB=$@ VIEW_SDC=$(PORT_VIEWS)/abstract.sdc)
+	$(call run_stage,ssu_port,flow/abstract.tcl,$(LAYOUT)/ssu_port/final.odb,CORNER=$* OUT_LIB=$@ VIEW_SDC=$(PORT_VIEWS)/abstract.sdc)
 
 .PHONY: views
 views: $(PORT_VIEWS)/ssu_port.lef $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/ssu_port_$(corner).lib)

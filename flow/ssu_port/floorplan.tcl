@@ -81,6 +81,28 @@ foreach inst [$block getInsts] {
     incr rate_mux_cells
   }
 }
+
+# Add the gates from the branch clock gates to the stack clock net as well.
+# Synthesis maps the clock OR and the test clock mux to plain cells under new
+# names, and the placer would otherwise pull them towards the stack flops.
+set nets [list [$block findNet $stack_clock_net]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isOutputSignal] || [$master isSequential] || [$inst getRegion] ne "NULL"} {
+      continue
+    }
+    $region addInst $inst
+    incr rate_mux_cells
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
 puts "Rate mux: $rate_mux_cells cells in a region of $region_width x $region_height um"
 
 # Place taps and end caps

@@ -33,6 +33,7 @@ set stack_clock_pins {clk_stk_full clk_stk_red}
 set stack_clock_gap 6.0
 set rate_mux_pattern {u_rate_mux.*}
 set rate_mux_region {14.0 12.0}
+set stack_clock_net u_rate_mux.u_stack_clock_mux.clk_out
 
 # Power grid
 set supply_pin_layer M5
@@ -55,3 +56,26 @@ set scan_chains {
 # Placement
 set global_place_options {}
 set place_density 0.68
+
+# Clock trees
+# The stack tree starts behind the rate mux and the test clock mux, so that
+# both rates and the scan clock share it. Each stack source pin keeps a
+# buffer ahead of its enable synchronizers and clock gate.
+set clock_tree_nets [list clk_core $stack_clock_net]
+set clock_source_nets {clk_stk_full clk_stk_red}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_source_buffer BUFx4_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 80
+set stack_insertion_limit 350
+
+# Timing repair, in ps
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set antenna_margin 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $tap_cell $fill_cells]

@@ -1,0 +1,44 @@
+# Routed ECO
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(IN_DB)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC) $build/logs/eco_sdc.log
+set_propagated_clock [all_clocks]
+
+# Time the routed wires at each corner
+set spef $build/reports/eco.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "Routed slack before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+
+# Pass the database on untouched when nothing fails. It is copied rather
+# than written, because the extraction has dropped the router's patches.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "ECO: nothing to repair"
+  file copy -force $::env(IN_DB) $::env(OUT_DB)
+  exit
+}
+
+# Repair on the extracted wires, then route the changes and fill again
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+
+write_db $::env(OUT_DB)
