@@ -1,10 +1,15 @@
 include = "signoff/mayfly_ssu.limits.toml"
 design = "design.json"
 
+# Build folders, which make passes by -D when it builds elsewhere
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/mayfly_ssu/synth.v"
-def = "build/layout/mayfly_ssu/final.def"
-gds = "build/layout/mayfly_ssu/final.gds"
+synth = "$synth_dir/mayfly_ssu/synth.v"
+def = "$layout_dir/mayfly_ssu/final.def"
+gds = "$layout_dir/mayfly_ssu/final.gds"
 
 [[mode]]
 name = "func_full"
@@ -40,9 +45,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 # Port partition, hardened once
 [[macro]]
 name = "ssu_port"
-lef = "build/layout/ssu_port/abstract/ssu_port.lef"
-gds = "build/layout/ssu_port/final.gds"
-lib = { slow = "build/layout/ssu_port/abstract/ssu_port_slow.lib", typical = "build/layout/ssu_port/abstract/ssu_port_typical.lib", fast = "build/layout/ssu_port/abstract/ssu_port_fast.lib" }
+lef = "$layout_dir/ssu_port/abstract/ssu_port.lef"
+gds = "$layout_dir/ssu_port/final.gds"
+lib = { slow = "$layout_dir/ssu_port/abstract/ssu_port_slow.lib", typical = "$layout_dir/ssu_port/abstract/ssu_port_typical.lib", fast = "$layout_dir/ssu_port/abstract/ssu_port_fast.lib" }
 
 # Scan
 [[inserted]]

@@ -1,10 +1,15 @@
 include = "signoff/ssu_port.limits.toml"
 design = "designs/ssu_port.json"
 
+# Build folders, which make passes by -D when it builds elsewhere
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/layout"
+
 [files]
-synth = "build/synth/ssu_port/synth.v"
-def = "build/layout/ssu_port/final.def"
-gds = "build/layout/ssu_port/final.gds"
+synth = "$synth_dir/ssu_port/synth.v"
+def = "$layout_dir/ssu_port/final.def"
+gds = "$layout_dir/ssu_port/final.gds"
 
 # Port budgets
 # The core-side pins meet the top's dispatch and merge registers up to about

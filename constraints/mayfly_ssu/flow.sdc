@@ -69,12 +69,27 @@ set_input_delay {*}$scan_clock -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+# The tester drives scan_en and test_mode on the scan clock, scan_en between
+# shift and capture and test_mode only as a test starts or ends, and holds
+# both low in functional use. Give them the shift budget of the scan data.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan_clock -max 4000 $scan_controls
+set_input_delay {*}$scan_clock -min 0 $scan_controls
 # Only the scan clock shifts the chains, so scan data is never captured or
 # launched on a functional clock.
 set_false_path -from [get_ports scan_in*] -to [get_clocks {clk_core clk_reg clk_stk_*}]
 set_false_path -from [get_clocks {clk_core clk_reg clk_stk_*}] -to [get_ports scan_out*]
 
 # Resets
+# The partitions' views check their reset pins as data pins, which stay
+# unconstrained unless the raw resets have an arrival. Start each reset at
+# the clock edge of the domain that it resets, since the bounds below, not
+# the clock, set its requirement.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+for {set port 0} {$port < 8} {incr port} {
+  set_input_delay 0 -clock clk_stk_full_$port [get_ports rst_stk_n_$port]
+}
 # Bound each raw reset by one period of the fastest clock it reaches, and
 # drop its hold check, because it is asserted at any time.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
@@ -116,3 +131,15 @@ for {set port 0} {$port < 8} {incr port} {
   set_max_delay 5000 -ignore_clock_latency -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
   set_false_path -hold -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
 }
+
+# Scan controls at the partitions
+set stack_clocks [get_clocks {clk_stk_full_* clk_stk_red_*}]
+# Each partition's view also checks scan_en and test_mode against its stack
+# source clocks, for its stack registers and the rate mux's clock gates. In
+# functional use both inputs are low, and in test mode the partition's stack
+# clock mux takes clk_scan, so the registers then run on the scan clock and
+# nothing uses the gated branches. Bound these paths by one scan period, as
+# the static controls they are there, in place of the crossing bounds, and
+# drop hold.
+set_max_delay 10000 -ignore_clock_latency -from $scan_controls -to $stack_clocks
+set_false_path -hold -from $scan_controls -to $stack_clocks

@@ -63,6 +63,15 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # Resets
+# The partitions' views check their reset pins as data pins, which stay
+# unconstrained unless the raw resets have an arrival. Start each reset at
+# the clock edge of the domain that it resets, since the bounds below, not
+# the clock, set its requirement.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
+for {set port 0} {$port < 8} {incr port} {
+  set_input_delay 0 -clock clk_stk_full_$port [get_ports rst_stk_n_$port]
+}
 # Bound each raw reset by one period of the fastest clock it reaches, and
 # drop its hold check, because it is asserted at any time.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]

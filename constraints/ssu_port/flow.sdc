@@ -59,6 +59,23 @@ set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 
+# Scan controls
+# The tester drives scan_en and test_mode on the scan clock, scan_en between
+# shift and capture and test_mode only as a test starts or ends, and holds
+# both low in functional use. Give them the shift budget of the scan data.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$scan_clock -max 4000 $scan_controls
+set_input_delay {*}$scan_clock -min 0 $scan_controls
+
+set stack_gate_enables [get_pins {u_rate_mux.u_gate_full.u_icg/SE u_rate_mux.u_gate_red.u_icg/SE}]
+# scan_en also opens the rate mux's two clock gates, which run on the stack
+# source clocks. It changes only in test mode, while the stack clock mux
+# takes clk_scan and nothing uses the gated branches, so these gates see it
+# as a static control. Bound it by one scan period, like its other loads,
+# in place of the crossing bounds between those clocks, and drop hold.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $stack_gate_enables
+set_false_path -hold -from [get_ports scan_en] -to $stack_gate_enables
+
 # Resets
 # Bound each raw reset by one period of the fastest clock it reaches, and
 # drop its hold check, because it is asserted at any time.
