@@ -5,7 +5,10 @@ set design_files {ssu_port designs/ssu_port.json mayfly_ssu design.json}
 if {![dict exists $design_files $level]} {
   error "unknown level '$level': give ssu_port or mayfly_ssu"
 }
-set out build/synth/$level
+set out [lindex $argv 1]
+if {$out eq ""} {
+  set out build/synth/$level
+}
 file mkdir $out
 puts "synthesis of $level into $out"
 
