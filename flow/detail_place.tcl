@@ -40,7 +40,7 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-check_routability -report_file $build/reports/detail_place_congestion.rpt
+report_routability $build/reports/detail_place_congestion.rpt
 
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def

@@ -18,9 +18,9 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "Routed slack before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
-# Pass the database on untouched when nothing fails. It is copied rather
+# Pass the database on untouched when every slack keeps its margin. It is copied rather
 # than written, because the extraction has dropped the router's patches.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $eco_hold_margin} {
   puts "ECO: nothing to repair"
   file copy -force $::env(IN_DB) $::env(OUT_DB)
   exit
@@ -30,7 +30,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer

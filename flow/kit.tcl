@@ -177,6 +177,15 @@ proc scanned_cell_area {} {
   return [list $area $flops]
 }
 
+# Report routing demand over capacity after placement. The tool set-up may
+# replace this with the tool's own estimate.
+proc report_routability {file} {
+  puts "No routability estimate in this tool set-up; see global routing"
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Return the words of an optional flow variable, empty when it is unset
 proc flow_option {name} {
   if {[info exists ::env($name)]} {

@@ -39,7 +39,7 @@ define run_stage
 	@echo "layout $(1): $(notdir $(basename $@))"
 	@start=$$(date +%s); \
 	LEVEL=$(1) FLOW_DIR=flow BUILD=$(LAYOUT)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-	IN_DB=$(3) OUT_DB=$@ BLOCK_VIEWS=$(PORT_VIEWS) $(4) \
+	IN_DB=$(3) OUT_DB=$@ BLOCK_VIEWS=$(PORT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) $(4) \
 	$(PNR) $(PNR_FLAGS) $(2) > $(LAYOUT)/$(1)/logs/$(notdir $(basename $@)).log 2>&1; \
 	status=$$?; \
 	echo "$(notdir $(basename $@)) $$(( $$(date +%s) - start )) s, exit $$status" >> $(LAYOUT)/$(1)/logs/run_times.txt; \
@@ -68,7 +68,7 @@ $(LAYOUT)/$(1)/6_detail_place.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.t
 
 endef
 
-# Stages after placement, partition only so far
+# Stages after placement
 define route_stages
 $(LAYOUT)/$(1)/7_clock_tree.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/clock_tree.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/6_detail_place.odb $(2))
 	$$(call run_stage,$(1),flow/clock_tree.tcl,$(LAYOUT)/$(1)/6_detail_place.odb,$(TIMING_CORNERS))
@@ -100,6 +100,7 @@ endef
 $(eval $(call layout_stages,ssu_port,))
 $(eval $(call layout_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib))
 $(eval $(call route_stages,ssu_port,))
+$(eval $(call route_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib))
 
 .PHONY: global-place-port global-place-top layout-port layout-top
 global-place-port: $(LAYOUT)/ssu_port/4_global_place.odb

@@ -164,4 +164,57 @@ foreach chain $scan_chains {
 }
 close $report
 
+# Buffer every data port, scan ports included now that they are connected,
+# so that no port meets logic bare. Ports that run straight to a partition's
+# own buffered pins are held out.
+set_dont_use $dont_use_cells
+set held_nets {}
+if {[llength $unbuffered_ports] > 0} {
+  set held_nets [get_nets -of_objects [get_ports $unbuffered_ports]]
+  set_dont_touch $held_nets
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+if {[llength $held_nets] > 0} {
+  unset_dont_touch $held_nets
+}
+
+# Buffer the inputs that buffer_ports passes over, such as raw resets that
+# reach only asynchronous pins
+set held_ports [get_ports -quiet $unbuffered_ports]
+foreach port [all_inputs] {
+  if {[lsearch -exact $held_ports $port] >= 0 || [string match clk_* [get_full_name $port]]} {
+    continue
+  }
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [get_full_name $port]
+    puts "Buffering input $name, which buffer_ports passed over"
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name [regsub -all {[][]} ${name}_input _] -net_name [regsub -all {[][]} ${name}_buffered _]
+  }
+}
+
+# Keep the wire between each buffered port and its buffer as it is, since
+# later repairs would otherwise move loads back onto the port
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[lsearch -exact $held_ports $port] >= 0} {
+    continue
+  }
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![string match clk_* [$net getName]]} {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $port_nets
+
 write_db $::env(OUT_DB)

@@ -75,6 +75,13 @@ set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan_clock -max 4000 $scan_controls
 set_input_delay {*}$scan_clock -min 0 $scan_controls
+
+# Test clock muxes
+# test_mode switches the core and register clock muxes only while the tester
+# holds every clock stopped, as a test starts or ends, so no clock edge meets
+# a change of their select. The gating checks at the select pins would time a
+# switch under a running clock that never happens, so they are disabled on the mux cell.
+set_disable_inferred_clock_gating [get_cells {u_core_clock_mux.u_mux u_reg_clock_mux.u_mux}]
 # Only the scan clock shifts the chains, so scan data is never captured or
 # launched on a functional clock.
 set_false_path -from [get_ports scan_in*] -to [get_clocks {clk_core clk_reg clk_stk_*}]
@@ -130,6 +137,11 @@ for {set port 0} {$port < 8} {incr port} {
   set_false_path -hold -from [get_clocks [list $full clk_scan]] -to [get_clocks $reduced]
   set_max_delay 5000 -ignore_clock_latency -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
   set_false_path -hold -from [get_clocks [list $full $reduced]] -to [get_clocks clk_scan]
+  # A stack input launched at one rate is captured only while the partition
+  # runs at that rate, and each mode's constraints time one rate alone
+  set stack_inputs [get_ports -filter "direction == input" stk${port}_*]
+  set_false_path -from [get_clocks $reduced] -through $stack_inputs -to [get_clocks $full]
+  set_false_path -from [get_clocks $full] -through $stack_inputs -to [get_clocks $reduced]
 }
 
 # Scan controls at the partitions

@@ -41,15 +41,17 @@ set_output_delay {*}$core_clock -max 500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Stack side, against either branch of the stack clock
+# Close 30 ps inside each stack budget, which the top's port buffer and the
+# wire from the die edge take from it
 set stack_inputs [get_ports -filter "direction == input" stk_*]
 set stack_outputs [get_ports -filter "direction == output" stk_*]
-set_input_delay -clock clk_stk_full_gated -max 690 $stack_inputs
+set_input_delay -clock clk_stk_full_gated -max 720 $stack_inputs
 set_input_delay -clock clk_stk_full_gated -min 0 $stack_inputs
-set_input_delay -clock clk_stk_red_gated -max 915 -add_delay $stack_inputs
+set_input_delay -clock clk_stk_red_gated -max 945 -add_delay $stack_inputs
 set_input_delay -clock clk_stk_red_gated -min 0 -add_delay $stack_inputs
-set_output_delay -clock clk_stk_full_gated -max 690 $stack_outputs
+set_output_delay -clock clk_stk_full_gated -max 720 $stack_outputs
 set_output_delay -clock clk_stk_full_gated -min 0 $stack_outputs
-set_output_delay -clock clk_stk_red_gated -max 915 -add_delay $stack_outputs
+set_output_delay -clock clk_stk_red_gated -max 945 -add_delay $stack_outputs
 set_output_delay -clock clk_stk_red_gated -min 0 -add_delay $stack_outputs
 
 # Scan ports
@@ -58,6 +60,14 @@ set_input_delay {*}$scan_clock -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+# Outside shift each chain output carries the state of its last flop, on the
+# chain's own tree, so it also gets the budget of that side
+set_output_delay {*}$core_clock -max 500 -add_delay [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min 0 -add_delay [get_ports {scan_out[0]}]
+set_output_delay -clock clk_stk_full_gated -max 720 -add_delay [get_ports {scan_out[1]}]
+set_output_delay -clock clk_stk_full_gated -min 0 -add_delay [get_ports {scan_out[1]}]
+set_output_delay -clock clk_stk_red_gated -max 945 -add_delay [get_ports {scan_out[1]}]
+set_output_delay -clock clk_stk_red_gated -min 0 -add_delay [get_ports {scan_out[1]}]
 
 # Scan controls
 # The tester drives scan_en and test_mode on the scan clock, scan_en between
@@ -66,6 +76,13 @@ set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$scan_clock -max 4000 $scan_controls
 set_input_delay {*}$scan_clock -min 0 $scan_controls
+
+# Test clock mux
+# test_mode switches the stack clock mux only while the tester holds every
+# clock stopped, as a test starts or ends, so no clock edge meets a change of
+# its select. The gating checks at the select pins would time a switch under
+# a running clock that never happens, so they are disabled on the mux cell.
+set_disable_inferred_clock_gating [get_cells u_rate_mux.u_stack_clock_mux.u_mux]
 
 set stack_gate_enables [get_pins {u_rate_mux.u_gate_full.u_icg/SE u_rate_mux.u_gate_red.u_icg/SE}]
 # scan_en also opens the rate mux's two clock gates, which run on the stack

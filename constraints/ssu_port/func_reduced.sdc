@@ -58,6 +58,15 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_stk_n]
 set_false_path -hold -from [get_ports rst_stk_n]
+# Scan outputs
+# Outside shift each chain output carries the state of its last flop, which
+# runs on the chain's own tree, and only scan_shift reads it. Give the core
+# chain the core-side budget and the stack chain the stack budget.
+set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_stk_red -max 915 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_stk_red -min 0 [get_ports {scan_out[1]}]
+
 # The raw stack reset also gates the stack-side valid and ready outputs,
 # which the controller takes one stack period later.
 set_max_delay 1666.7 -ignore_clock_latency -from [get_ports rst_stk_n] -to $stack_outputs

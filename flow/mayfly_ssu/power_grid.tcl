@@ -16,9 +16,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $core_strap_width -spacing $core_strap_spacing \
   -pitch $core_strap_pitch -offset 1.2
-foreach {layer width spacing pitch} $upper_straps {
+foreach {layer width spacing pitch offset} $upper_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-    -offset [expr {$pitch / 4}]
+    -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

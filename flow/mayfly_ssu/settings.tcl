@@ -67,12 +67,16 @@ set west_pin_window 24.0
 set rail_width 0.018
 set core_strap_width 0.12
 set core_strap_spacing 0.072
-set core_strap_pitch 5.4
+# The M5 straps feed only the top's own rows, whose current is small. Each
+# one drops a via stack to the rails at every row, and at a 5.4 um pitch
+# those stacks took the M3 and M4 tracks that the strip's buses need.
+set core_strap_pitch 10.8
+# Upper straps: layer, width, spacing, pitch and offset
 set upper_straps {
-  M6 0.288 0.096 10.8
-  M7 0.544 0.128 21.6
-  M8 1.6   1.0   43.2
-  M9 1.6   1.0   43.2
+  M6 0.288 0.096 10.8 2.7
+  M7 0.544 0.128 21.6 5.4
+  M8 1.6   1.0   43.2 10.8
+  M9 1.6   1.0   43.2 10.8
 }
 set via_cut_pitch {M6 0.078 M8 0.114}
 
@@ -87,6 +91,47 @@ set scan_chains {
   {register {scan_in[20]} {scan_out[20]} {clk_reg}}
 }
 
+# Ports
+# The stack ports run straight to the partition pins above them, which the
+# partition buffers, because any buffer here would sit in a channel away
+# from the pins and take the stack budget
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set unbuffered_ports {stk* clk_stk_* rst_stk_n_*}
+
+# Clock trees
+# Both trees start behind their test clock muxes. The core tree reaches the
+# top's flops, the SRAMs and the eight partitions' clk_core pins, whose views
+# carry the partitions' own insertion delay, so that the builder balances the
+# top's flops against the partitions' flops. The scan clock gets a tree of
+# its own to the test muxes and the partitions' scan clock pins, which lie
+# along the whole row. The stack clocks run straight from their pins to the
+# partition pins above them, because the stack budgets are referenced to the
+# clock at the pin and the partition buffers them inside.
+set clock_tree_nets {u_core_clock_mux.clk_out u_reg_clock_mux.clk_out clk_scan}
+set clock_source_nets {}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_source_buffer BUFx4_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_limit 100
+set core_insertion_limit 600
+
+# Timing repair, in ps
+set setup_margin 0
+set hold_margin 10
+# Hold on the routed wires reads up to 15 ps better in the flow than at
+# sign-off's fast corner, so the ECO repairs hold below this margin
+set eco_hold_margin 25
+
 # Placement
 set global_place_options {}
-set place_density 0.62
+set place_density 0.55
+
+# Routing
+# The fabric buses run along the 12 um strip and the band of the partitions
+# next to it, where the router needs every track: with a tenth of each layer
+# held back, global routing overflowed by 9,911 tracks, and with none by 5.
+set routing_adjustment 0.0
+set antenna_margin 10
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $tap_cell $fill_cells]

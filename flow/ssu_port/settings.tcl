@@ -57,6 +57,10 @@ set scan_chains {
 set global_place_options {}
 set place_density 0.68
 
+# Ports, every one buffered
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set unbuffered_ports {}
+
 # Clock trees
 # The stack tree starts behind the rate mux and the test clock mux, so that
 # both rates and the scan clock share it. Each stack source pin keeps a
@@ -71,8 +75,13 @@ set clock_skew_limit 80
 set stack_insertion_limit 350
 
 # Timing repair, in ps
+# The flow's fast-corner hold read 25 ps better than sign-off's at the stack
+# inputs, so repair hold with that much to spare
 set setup_margin 0
-set hold_margin 10
+set hold_margin 30
+# Hold on the routed wires read up to 30 ps better in the flow than at
+# sign-off's fast corner, so the ECO repairs hold below this margin
+set eco_hold_margin 35
 
 # Routing
 set routing_adjustment 0.25
