@@ -216,6 +216,7 @@ package ssu_reference_pkg;
     bit walk_member[GROUPS] = '{default: 0};
     bit flush_seen[GROUPS] = '{default: 0};
     int flush_core_epoch[GROUPS] = '{default: 0};
+    int flush_stack_epoch[GROUPS] = '{default: 0};
     bit flush_completed[GROUPS] = '{default: 0};
     bit landed[GROUPS] = '{default: 0};
     int last_flush_group = 0;
@@ -688,9 +689,15 @@ package ssu_reference_pkg;
           break;
         end
       end
+
+      // A flush is sent again only after a reset lost the one before
+      if (flush_seen[group] && flush_core_epoch[group] == core_resets && flush_stack_epoch[group] == port_resets[port]) begin
+        report_error($sformatf("flush of group %03h sent again to stack %0d with no reset since the last one", group, port));
+      end
       last_flush_group = group;
       flush_seen[group] = 1'b1;
       flush_core_epoch[group] = core_resets;
+      flush_stack_epoch[group] = port_resets[port];
     endfunction
 
     // Flush answered by a stack controller

@@ -20,9 +20,9 @@ module mayfly_ssu_tb;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic clk_scan = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
-  logic [7:0] rst_stk_n = 8'h00;
+  logic rst_core_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic [7:0] rst_stk_n = 8'hff;
 
   // Fabric
   logic         fab_req_valid;
@@ -53,6 +53,9 @@ module mayfly_ssu_tb;
   logic [20:0] scan_out;
 
   wire [7:0] stk_rate_pins;
+  wire [7:0] stk_cmd_valid_pins;
+  wire [41:0] stk_cmd_addr_pins [STACKS];
+  int stack_edges [STACKS];
 
   function automatic real clock_scale();
     real period_ns;
@@ -118,6 +121,15 @@ module mayfly_ssu_tb;
     end
 
     assign stk_rate_pins[n] = rate;
+    assign stk_cmd_valid_pins[n] = cmd_valid;
+    assign stk_cmd_addr_pins[n] = cmd_addr;
+
+    // Count full-rate stack edges
+    int full_edges = 0;
+    always @(posedge clk_full) begin
+      full_edges++;
+    end
+    assign stack_edges[n] = full_edges;
 
     ssu_stack_controller #(
       .PORT(n)
@@ -459,6 +471,9 @@ module mayfly_ssu_tb;
 
   task automatic power_on_reset();
     logic [31:0] data;
+    // Assert the resets by an edge ahead of the first clock edge, so that
+    // the asynchronous clears act on a netlist that starts in a random state
+    #(0.1 * core_period);
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     rst_stk_n = 8'h00;
@@ -773,7 +788,71 @@ module mayfly_ssu_tb;
     $display("FIGURE %s %0.1f", figure, 1000.0 * real'(u_fabric.accepted - first) / real'(cycles));
   endtask
 
+  // Time lone requests into idle ports at full rate. The command FIFO is
+  // written at edge 7 and the stack side moves the command to the pins on its
+  // own clock, so the stack edges from edge 7 to the pins are the same for
+  // every port and every phase between the two clocks.
+  task automatic measure_request_path();
+    int ports[2] = '{0, 7};
+    int counts[$];
+    string listing;
+    int cycles;
+    int edges_at_write;
+    line_addr_t line;
+    beat_gap_percent = 0;
+    listing = "";
+    foreach (ports[p]) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        line = line_in_group(nth_group_of_stack(ports[p], phase + 1));
+
+        // Send the request in a chosen phase against the stack clock
+        while ($rtoi($realtime / core_period) % 5 != phase) begin
+          @(posedge clk_core);
+        end
+        script(phase % 2 == 0, line);
+        cycles = 0;
+        do begin
+          @(posedge clk_core);
+          cycles++;
+        end while (!(fab_req_valid === 1'b1 && fab_req_ready === 1'b1 && fab_req_last === 1'b0 && fab_req_addr === line) && cycles < 100);
+        if (cycles >= 100) begin
+          report_error($sformatf("fabric did not take the request to line %011h for port %0d", line, ports[p]));
+          return;
+        end
+        @(posedge clk_core);
+        if (!(fab_req_valid === 1'b1 && fab_req_ready === 1'b1 && fab_req_last === 1'b1)) begin
+          report_error($sformatf("second beat of the request to line %011h not taken at edge 2", line));
+        end
+
+        // Count stack edges from edge 7 to the command at the pins
+        wait_core(5);
+        edges_at_write = stack_edges[ports[p]];
+        cycles = 0;
+        while (!(stk_cmd_valid_pins[ports[p]] === 1'b1 && stk_cmd_addr_pins[ports[p]] === line) && cycles < 400) begin
+          #(0.05 * core_period);
+          cycles++;
+        end
+        if (cycles >= 400) begin
+          report_error($sformatf("command for line %011h never reached the pins of stack %0d", line, ports[p]));
+          return;
+        end
+        counts.push_back(stack_edges[ports[p]] - edges_at_write);
+        listing = {listing, $sformatf(" %0d", counts[$])};
+        wait_core(40);
+      end
+      listing = {listing, $sformatf(" (port %0d)", ports[p])};
+    end
+    $display("%t: stack edges from edge 7 to the command at the stack pins, in phases 0 to 4:%s", $realtime, listing);
+    foreach (counts[i]) begin
+      if (counts[i] != counts[0]) begin
+        report_error($sformatf("stack edges from edge 7 to the command at the stack pins differ by port or phase:%s", listing));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_workload();
+    measure_request_path();
     pool_random(2048);
     gap_percent = 0;
     beat_gap_percent = 0;
@@ -817,7 +896,7 @@ module mayfly_ssu_tb;
     line_addr_t first_lines[4];
     line_addr_t replay_line;
     int sent;
-    stack = 3'd5;
+    stack = 3'd0;
     first_group = nth_group_of_stack(stack, 0);
     replay_group = nth_group_of_stack(stack, 2);
     stream_group = nth_group_of_stack(stack, 3);
@@ -826,14 +905,27 @@ module mayfly_ssu_tb;
     traffic_on = 1'b1;
     wait_core(300);
 
-    // Write to the first group in flight while the old port has no credit
-    $display("%t: stack %0d stalled, writes to group %03h in flight", $realtime, stack, first_group);
+    // Writes to the first group that the old stack answers late, so that only
+    // the old port's tracker shows them when the walk starts
+    for (int i = 0; i < 4; i++) begin
+      first_lines[i] = line_in_group(first_group);
+    end
+    latency_min[stack] = 1000;
+    latency_max[stack] = 1000;
+    script(1'b1, first_lines[0]);
+    script(1'b1, first_lines[1]);
+    wait_script_sent();
+    wait_core(40);
+    latency_min[stack] = 2;
+    latency_max[stack] = 24;
+
+    // More writes to the first group in flight while the old port has no credit
+    $display("%t: stack %0d stalled, writes to group %03h at the stack and in flight", $realtime, stack, first_group);
     cmd_stall[stack] = 1'b1;
     for (int i = 0; i < 16; i++) begin
       script(1'b1, line_in_group(nth_group_of_stack(stack, 8 + i)));
     end
     for (int i = 0; i < 4; i++) begin
-      first_lines[i] = line_in_group(first_group);
       script(1'b1, first_lines[i]);
     end
     wait_core(150);
@@ -1020,27 +1112,42 @@ module mayfly_ssu_tb;
     end
     focus_percent = 0;
 
-    // Stack reset while a flush is outstanding
-    stack = 3'd6;
+    // Stack reset while a flush is outstanding, released briefly 40 times and
+    // a little longer each time, so that some release ends about when the
+    // core side sees the stack side run. The flush must still end in an abort
+    // and be sent again after the last release.
+    stack = 3'd0;
     group = nth_group_of_stack(stack, 0);
     held_flush_group = group;
     retire(stack);
     wait_until_flush(group, 20000);
-    flushes = flushes_accepted[stack];
     wait_core(30);
-    pulse_stack_reset(stack, 16);
+    #(0.21 * core_period);
+    rst_stk_n[stack] = 1'b0;
+    $display("%t: rst_stk_n_%0d asserted with a flush outstanding, released briefly 40 times", $realtime, stack);
+    for (int i = 0; i < 40; i++) begin
+      wait_core(41);
+      #(0.3 * core_period);
+      rst_stk_n[stack] = 1'b1;
+      #((2.5 + 0.1 * i) * core_period);
+      rst_stk_n[stack] = 1'b0;
+    end
+    wait_core(41);
+    flushes = flushes_accepted[stack];
     held_flush_group = -1;
+    #(0.3 * core_period);
+    rst_stk_n[stack] = 1'b1;
     cycles = 0;
     while (flushes_accepted[stack] == flushes && cycles < 5000) begin
       @(posedge clk_core);
       cycles++;
     end
     if (flushes_accepted[stack] == flushes) begin
-      report_error($sformatf("flush of group %03h not sent again after the reset of stack %0d", group, stack));
+      report_error($sformatf("flush of group %03h not sent again after the last release of stack %0d", group, stack));
     end else if (reference.last_flush_group != int'(group)) begin
       report_error($sformatf("walk went on to group %03h after the flush of group %03h was lost", reference.last_flush_group, group));
     end else begin
-      $display("%t: flush of group %03h sent again %0d cycles after the reset", $realtime, group, cycles);
+      $display("%t: flush of group %03h sent again %0d cycles after the last release", $realtime, group, cycles);
     end
     wait_moved(4, 20000);
     wait_core(300);

@@ -306,6 +306,7 @@ module ssu_stack_controller
         owed.push_back(tag);
       end
       OP_FLUSH: begin
+        check_flush_drained(tag);
         reference.flush_command(PORT, cmd_addr);
         flushes_accepted[PORT]++;
       end
@@ -315,6 +316,17 @@ module ssu_stack_controller
         busy_count--;
       end
     endcase
+  endfunction
+
+  // A flush comes only after every earlier request to its group has been answered
+  function automatic void check_flush_drained(int tag);
+    for (int t = 0; t < TAGS; t++) begin
+      if (t != tag && busy[t] && op[t] != OP_FLUSH && group_of(t) == group_of(tag)) begin
+        report_error($sformatf("stack %0d got the flush of group %03h while tag %0d, a %s of line %011h in that group, is outstanding",
+                               PORT, group_of(tag), t, op_name(op[t] == OP_WRITE), addr[t]));
+        return;
+      end
+    end
   endfunction
 
   function automatic void take_beat();
