@@ -38,6 +38,26 @@ input_ns = [0.0, 0.915]
 output_ns = [0.0, 0.915]
 against = "pin"
 
+# Outside shift each scan output carries the state of its chain's last flop,
+# the core chain's on the core side and the stack chain's on the stack side
+[[timing.port]]
+name = ["scan_out[0]"]
+modes = ["func_full", "func_reduced"]
+output_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out[1]"]
+modes = ["func_full"]
+output_ns = [0.0, 0.690]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_out[1]"]
+modes = ["func_reduced"]
+output_ns = [0.0, 0.915]
+against = "pin"
+
 [[timing.port]]
 name = ["*"]
 modes = ["scan_shift"]
@@ -96,9 +116,15 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 # Handshakes between the core and stack sides
 [[crossing]]
 scheme = "synchroniser"
-from = ["rate_toggle_q", "rate_target_q", "u_stack.seen_q", "u_stack.busy_q", "u_stack.running_q", "u_stack.rate_q", "u_stack.clean_q"]
+from = ["rate_toggle_q", "rate_target_q", "u_stack.taken_q", "u_stack.busy_q", "u_stack.rate_q", "u_stack.clean_q"]
 gated_by = ["u_core_up_sync.q"]
-reason = "rate request toggle and target, and the stack side's rate, run and clean status, each a level held until the other side has seen it"
+reason = "rate request toggle and target, and the stack side's taken toggle, rate, busy and clean status, each a level held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stack_reset_sync.held_n"]
+to = ["u_stack_alive_sync.meta"]
+reason = "the stack side's released reset, which tells the core side that the stack side runs"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,12 +133,6 @@ gated_by = ["u_stack.clean_q"]
 reason = "the stack side's view of the core reset, which qualifies its clean report on the way back"
 
 # Rate mux
-[[crossing]]
-scheme = "static"
-from = ["u_rate_mux.u_reduced_enable_sync.q"]
-to = ["u_stack.rate_q"]
-reason = "the reduced-rate branch enable is low and steady whenever the full-rate branch clocks the stack side"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rate_mux.u_full_enable_sync.q", "u_rate_mux.u_reduced_enable_sync.q", "u_stack.select_q"]
