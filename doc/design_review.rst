@@ -17,7 +17,7 @@ ID    Failing case                                                 Severity Fix 
 DR-1  A write to a group passes the hold check just before the     serious  Drain covers the top's stages after the hold check, the      group move model (command FIFO full, one
       moving bit is set and waits for a credit. The tracker holds           partition's input buffer, FIFOs and tracker, sampled after   credit); bench ``retire``
       nothing for the group, drain reads low, the flush queues              the query's round trip. The flush step ends on the port's
-      behind the write, and a later read from the new stack returns         own ``flush_done``.
+      behind the write, and a later read of the new stack returns           own ``flush_done``.
       stale data.
 DR-2  A request stalled at the hold check loses its remap entry    serious  The selected entry is held in a register while the request   remap pipeline model; bench ``retire``
       when the walker's next read replaces the SRAM output, or the          stalls, and every walker write is compared with it on every  (credit stalls while walking); gate-level
@@ -33,13 +33,13 @@ DR-5  A steady stream of writes to a landed group keeps joining    serious  New 
 DR-6  One reduced-rate cycle after a switch, a command is seen on  serious  New input ``stkN_rate_ack``. The stack interface holds       bench ``rate``; netlist simulation of rate
       full-rate edges and is taken twice or lost.                           every valid and ready low until it matches ``stkN_rate``.    switches under traffic
 DR-7  A core reset with the stacks running reuses tags still at    serious  Responses to pre-reset tags are dropped, credits are         bench ``reset_core``
-      the controller, cuts a write burst, and a synchronously reset         granted only when none is left, owed write beats are sent
+      the controller, cuts a write burst, and a synchronous reset           granted only when none is left, owed write beats are sent
       ready output stays high for a cycle after reset.                      with zero strobes, and every valid and ready output is
                                                                             gated by the raw reset.
 DR-8  A reset of one domain loses retirement or rate state: a      serious  One owning domain for each piece of state, mirrored and      bench ``retire_core_reset`` and ``reset_reg``
       core reset sends a retired stack's groups back to it, a               reloaded after a reset of one domain alone; rate changes
       register reset returns a failing port to full rate.                   are events.
-DR-9  52% utilization held only over the bounding box including    serious  Utilization is defined per level: a partition's cells over  floorplan check on every placed database
+DR-9  52% utilization held only over the bounding box including    serious  Utilization is defined per level: a partition's cells over   floorplan check on every placed database
       the router's notch; over the L the top sat at about 30%.              its footprint, the top's cells and SRAMs over the L less
                                                                             the partition footprints.
 DR-10 Holding ``scan_en`` at 1 in the flow's constraints hides     minor    The flow's constraints leave ``scan_en`` and ``test_mode``   sign-off timing of ``scan_shift``
@@ -59,7 +59,7 @@ Second review
 ===== ============================================================ ======== ============================================================ ==============================================
 ID    Failing case                                                 Severity Fix                                                          Test or run
 ===== ============================================================ ======== ============================================================ ==============================================
-R2-1  A core reset during replay refills a moved group on its old  serious  The walker records the group as moved in the register       bench ``reset_core`` (reset during replay);
+R2-1  A core reset during replay refills a moved group on its old  serious  The walker records the group as moved in the register        bench ``reset_core`` (reset during replay);
       stack, so a write that replay completed on the new stack is           domain's copy and waits for its acknowledgement before it    group move model
       hidden behind old data.                                               writes the new entry. The fill places recorded groups on
                                                                             their new stack.

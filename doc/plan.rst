@@ -137,15 +137,15 @@ table fill, and takes the drain, flush and record as abstract steps.
 Clocks
 ------
 
-============== ========== ===================== ==========================================
-Clock          Period     Source                Drives
-============== ========== ===================== ==========================================
-``clk_core``   1.000 ns   fabric PLL            top and the core side of each partition
-``clk_stk_full_N`` 1.250 ns stack controller N  rate mux of port N
-``clk_stk_red_N``  1.6667 ns stack controller N rate mux of port N
-``clk_reg``    5.000 ns   board management      register block
-``clk_scan``   10.000 ns  tester                every scan flop in shift
-============== ========== ===================== ==========================================
+================== ========== ===================== ==========================================
+Clock              Period     Source                Drives
+================== ========== ===================== ==========================================
+``clk_core``       1.000 ns   fabric PLL            top and the core side of each partition
+``clk_stk_full_N`` 1.250 ns   stack controller N    rate mux of port N
+``clk_stk_red_N``  1.6667 ns  stack controller N    rate mux of port N
+``clk_reg``        5.000 ns   board management      register block
+``clk_scan``       10.000 ns  tester                every scan flop in shift
+================== ========== ===================== ==========================================
 
 All clocks are asynchronous to each other, apart from the two clocks of one
 stack, which the rate mux makes exclusive. Every crossing goes through a
