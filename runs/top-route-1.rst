@@ -72,12 +72,25 @@ routability with this floorplan.
 Not run: detailed routing to zero violations, the ECO, fill, GDS, flat
 timing, the combined IR drop and the whole sign-off run of the top.
 
+Pins spread over the edge
+-------------------------
+
+One trial in a scratch build placed each partition's pins at least three
+tracks apart (``place_pins -min_distance 3 -min_distance_in_tracks``). The
+partition still met timing (+36.8 ps setup in the flow), but the top's
+global routing got worse: 4,735 overflowed tracks and 4,691 edges short,
+up to 289% near x = 438 um, because the pins now reach further along the
+edge and their wires run longer in the strip. The change was not kept.
+
 Next
 ----
 
-The cause lies in the floorplan: the partitions' north pins are packed
-where they need to be spread, and the strip is too low for the wires that
-turn there. The next floorplan spreads each partition's north pins evenly
-over its edge and moves part of them to the side edges on M4, where the
-channels can carry them north, keeps the M6 straps out of the pin band, and
-gives the strip more height within the box's 2:1 and the notch's third.
+The cause lies in the floorplan. Eight partitions bring 5,272 signal pins
+to their north edges, and every one of those wires turns in a strip of
+12 um, where the top has about 500 horizontal tracks across its height.
+The outline was sized for 52% utilization of the top, and that leaves the
+strip no taller. The choices are a taller strip, which lowers the top's
+utilization below its 52% unless the northwest leg shrinks by as much
+(it holds 4,095 um2 of SRAMs in 7,070 um2), or fewer wires across the
+partition edge, which changes the interface. Either changes the plan and
+needs the plan's review first.
