@@ -43,6 +43,9 @@ run_step early-top $make_command early-top
 # Floorplan and scan chains of the detail-placed partition
 run_step check-floorplan-port $make_command check-floorplan-port
 
+# Stack tree skew and insertion of the routed partition
+run_step clock-tree-port $make_command clock-tree-port
+
 # Own simulation checks
 run_step latency $make_command latency
 run_step xprop $make_command xprop

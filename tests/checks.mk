@@ -37,7 +37,7 @@ define run_check
 	echo "$(1): passed"
 endef
 
-.PHONY: latency xprop rate-switch
+.PHONY: latency xprop rate-switch scan-shift
 
 # Request latency to the nearest and the farthest port
 latency:
@@ -65,3 +65,48 @@ rate-switch: $(RATE_SWITCH_NETLIST) $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/ce
 	  $(CHECKS)/cells/asap7_cells_SL.v $(RATE_SWITCH_NETLIST) $(CHECK_ENV) tests/rate_switch/rate_switch_tb.sv \
 	  > $(CHECKS)/rate-switch/files.f
 	$(call run_check,rate-switch,rate_switch_tb,$(CHECKS)/rate-switch/files.f,$(RATE_SWITCH_SIM_ARGS),RATE SWITCH PASS)
+
+# Skew and insertion of the partition's stack tree at both rates, on the
+# routed netlist and its extracted wires. It can be seen to fail with
+# CLOCK_TREE_ARGS=--skew-limit=40.
+CLOCK_TREE_ARGS ?=
+TIMER ?= sta
+
+.PHONY: clock-tree-port
+clock-tree-port: $(LAYOUT)/ssu_port/final.odb
+	python3 tests/clock_tree/clock_tree_check.py --level ssu_port --netlist $(LAYOUT)/ssu_port/final.v \
+	  --spef $(LAYOUT)/ssu_port/reports/final.spef --sdc-dir constraints/ssu_port \
+	  --stack-mux-pin u_rate_mux.u_stack_clock_mux.u_mux/Y --timer $(TIMER) \
+	  --out $(CHECKS)/clock-tree-port $(CLOCK_TREE_ARGS) | tee $(CHECKS)/clock-tree-port.txt
+
+# Scan shift through every chain of a level's routed netlist. The check can be
+# seen to fail with SCAN_SHIFT_BREAK=CHAIN:POSITION (stack:600, say), which
+# simulates a netlist copy where that flop takes its predecessor's scan input.
+LEVEL ?= ssu_port
+LAYOUT ?= build/layout
+SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_BREAK ?=
+SCAN_SHIFT := $(CHECKS)/scan-shift/$(LEVEL)
+SCAN_SHIFT_NETLIST = $(if $(SCAN_SHIFT_BREAK),$(SCAN_SHIFT)/final_broken.v,$(LAYOUT)/$(LEVEL)/final.v)
+
+# The top takes the routed partitions and the SRAM models
+SCAN_SHIFT_BLOCKS_mayfly_ssu := ssu_port
+SCAN_SHIFT_BLOCKS := $(SCAN_SHIFT_BLOCKS_$(LEVEL))
+SCAN_SHIFT_MODELS := $(if $(SCAN_SHIFT_BLOCKS),$(filter macros/%,$(DESIGN_SOURCES)) \
+  $(foreach block,$(SCAN_SHIFT_BLOCKS),$(LAYOUT)/$(block)/final.v))
+
+# The netlist and chain reports are no prerequisites, so that a missing one
+# fails here rather than starting a layout
+scan-shift: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
+	@mkdir -p $(SCAN_SHIFT)
+	python3 tests/scan_shift/scan_chains.py --level $(LEVEL) --netlist $(LAYOUT)/$(LEVEL)/final.v \
+	  --report $(LAYOUT)/$(LEVEL)/reports/scan_chains.txt --constraints constraints/$(LEVEL)/scan_shift.sdc \
+	  $(foreach block,$(SCAN_SHIFT_BLOCKS),--block $(block)=$(LAYOUT)/$(block)/reports/scan_chains.txt) \
+	  $(if $(SCAN_SHIFT_BREAK),--break $(SCAN_SHIFT_BREAK)) --out $(SCAN_SHIFT)
+	@for file in $(SCAN_SHIFT_MODELS); do \
+	  test -f $$file || { echo "scan-shift: $$file is missing"; exit 1; }; \
+	done
+	@printf '%s\n' $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v $(SCAN_SHIFT_MODELS) \
+	  $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT)/scan_chains_pkg.sv $(SCAN_SHIFT)/scan_shift_dut.sv \
+	  tests/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT)/files.f
+	$(call run_check,scan-shift/$(LEVEL),scan_shift_tb,$(SCAN_SHIFT)/files.f,$(SIM_NETLIST_FLAGS) $(SCAN_SHIFT_ARGS),SCAN SHIFT PASS)
