@@ -82,6 +82,7 @@ clock-tree-port: $(LAYOUT)/ssu_port/final.odb
 # Scan shift through every chain of a level's routed netlist. The check can be
 # seen to fail with SCAN_SHIFT_BREAK=CHAIN:POSITION (stack:600, say), which
 # simulates a netlist copy where that flop takes its predecessor's scan input.
+# SCAN_SHIFT_ARGS=+extra_cycles=N sets the shift beyond the longest chain (512).
 LEVEL ?= ssu_port
 LAYOUT ?= build/layout
 SCAN_SHIFT_ARGS ?=
@@ -110,3 +111,21 @@ scan-shift: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	  $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT)/scan_chains_pkg.sv $(SCAN_SHIFT)/scan_shift_dut.sv \
 	  tests/scan_shift/scan_shift_tb.sv > $(SCAN_SHIFT)/files.f
 	$(call run_check,scan-shift/$(LEVEL),scan_shift_tb,$(SCAN_SHIFT)/files.f,$(SIM_NETLIST_FLAGS) $(SCAN_SHIFT_ARGS),SCAN SHIFT PASS)
+
+# One-cycle hold decision from the remap table's read data, on the top's
+# placed database with its clock trees, in func_full. It can be seen to fail with
+# REMAP_CYCLE_MARGIN=900, above the worst slack.
+REMAP_CYCLE_DEF ?= $(LAYOUT)/mayfly_ssu/7_clock_tree.def
+REMAP_CYCLE_MARGIN ?= 0
+
+.PHONY: remap-cycle
+remap-cycle: $(LAYOUT)/mayfly_ssu/7_clock_tree.odb
+	@mkdir -p $(CHECKS)/remap-cycle
+	@if grep -n set_multicycle_path constraints/mayfly_ssu/*.sdc; then \
+	  echo "REMAP CYCLE FAIL: the constraints hold a multicycle path"; exit 1; fi
+	DEF=$(REMAP_CYCLE_DEF) SDC=constraints/mayfly_ssu/func_full.sdc BLOCK_VIEWS=$(PORT_VIEWS) \
+	  READ_PINS='u_remap.u_remap_ram.u_ram/rd_out*' MARGIN_PS=$(REMAP_CYCLE_MARGIN) \
+	  DECISION_REGISTERS='u_hold_check.go_q* u_hold_check.park_q*' \
+	  openroad -no_splash -threads 4 -exit tests/remap_cycle/remap_cycle.tcl 2>&1 \
+	  | tee $(CHECKS)/remap-cycle/report.txt | grep -E 'FAIL|PASS|Worst|Endpoints|Read data'
+	@grep -qx 'REMAP CYCLE PASS' $(CHECKS)/remap-cycle/report.txt
