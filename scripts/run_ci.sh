@@ -49,6 +49,9 @@ run_step clock-tree-port $make_command clock-tree-port
 # Scan shift through both chains of the routed partition
 run_step scan-shift-port $make_command scan-shift LEVEL=ssu_port
 
+# Four-state reset check with the routed partition netlist
+run_step xprop-netlist $make_command xprop-netlist
+
 # Own simulation checks
 run_step latency $make_command latency
 run_step xprop $make_command xprop

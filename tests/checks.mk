@@ -53,6 +53,18 @@ xprop:
 	  > $(CHECKS)/xprop/files.f
 	$(call run_check,xprop,xprop_tb,$(CHECKS)/xprop/files.f,$(XPROP_ARGS),XPROP PASS)
 
+# Control outputs known after reset with the routed partition netlist in the
+# RTL top, from an unknown start
+XPROP_NETLIST ?= $(LAYOUT)/ssu_port/final.v
+
+.PHONY: xprop-netlist
+xprop-netlist: $(XPROP_NETLIST) $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
+	@mkdir -p $(CHECKS)/xprop-netlist
+	@printf '%s\n' $(filter-out rtl/port/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
+	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_NETLIST) $(CHECK_ENV) tests/xprop/xprop_tb.sv \
+	  > $(CHECKS)/xprop-netlist/files.f
+	$(call run_check,xprop-netlist,xprop_tb,$(CHECKS)/xprop-netlist/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(XPROP_ARGS),XPROP PASS)
+
 # Rate changes on the synthesized partition inside the RTL top
 $(CHECKS)/cells/asap7_cells_%.v: $(KIT_CELL_MODELS)
 	@test -n "$(KIT_CELL_MODELS)" || { echo "rate-switch: no kit cell models under FLOW_HOME"; exit 1; }

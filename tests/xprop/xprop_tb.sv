@@ -111,7 +111,11 @@ module xprop_tb;
 
     // Confirm that the state starts unknown
     #2.0;
+`ifdef NETLIST
+    if (!$isunknown(env.dut.u_ingress.ready_q) || !$isunknown(env.stk_rate[0])) begin
+`else
     if (!$isunknown(env.dut.u_ingress.ready_q) || !$isunknown(env.dut.u_port0.u_stack.rate_q)) begin
+`endif
       start_known = 1'b1;
       $display("ERROR: the design state is known before any reset, so the run does not start from X");
     end
