@@ -86,6 +86,7 @@ TIMER ?= sta
 
 .PHONY: clock-tree-port
 clock-tree-port: $(LAYOUT)/ssu_port/final.odb
+	@mkdir -p $(CHECKS)
 	python3 tests/clock_tree/clock_tree_check.py --level ssu_port --netlist $(LAYOUT)/ssu_port/final.v \
 	  --spef $(LAYOUT)/ssu_port/reports/final.spef --sdc-dir constraints/ssu_port \
 	  --stack-mux-pin u_rate_mux.u_stack_clock_mux.u_mux/Y --timer $(TIMER) \
