@@ -323,52 +323,60 @@ SRAM, each
 top's own cells        33.7 mW  48.1 mA    64% in the strip, 20% in the leg
 ====================== ======== ========== ================================
 
-The strip is the worst place. Its cells draw about 3.5 uA/um2 at the block's
-far side from most bumps, and it is also where the buses need M6 and M7. The
-grid is therefore dense on the layers that carry only power and thin on the
-signal layers:
+The strip's cells draw about 3.5 uA/um2 at the block's far side from most
+bumps, and the strip is also where the buses need M6 and M7. The grid is
+therefore dense on the layers that carry only power and, outside the
+partitions, thin on the signal layers:
 
 ===== ================================ =============================================
 Layer Straps of each rail              Purpose
 ===== ================================ =============================================
 M9    1.6 um every 5.4 um (vertical)   takes the bumps; 30% of the layer a rail
 M8    1.6 um every 5.4 um              spreads M9 across x; V8 arrays of 196 cuts
-M7    0.16 um every 5.4 um             down to M6; kept off a 5.4 um band along each
-                                       partition's north edge, where the top's
-                                       wires reach the partition's pins
-M6    0.16 um every 5.4 um             over the partitions' M5 supply pins and the
-                                       top's M5 straps
-M5    0.312 um every 10.8 um           the top's own rows, a via stack to the rails
+M7    0.16 um every 5.4 um             down to M6 outside the partitions
+M6    0.16 um every 5.4 um             over the top's M5 straps
+M7    0.288 um every 5.4 um, over      down from M8 to the partitions' M6 straps
+      each partition
+M6    0.288 um every 2.7 um, over      onto each partition's M5 supply pins, two
+      each partition                   bar cuts of the kit's eight-cut class at
+                                       each crossing
+M5    0.12 um every 5.4 um             the top's own rows, a via stack to the rails
                                        at each row
 M5    0.216 um every 2.16 um           over each SRAM's M4 supply pins
 ===== ================================ =============================================
 
-The M6 to M7 cuts stand 0.078 um apart and the M8 to M9 cuts 0.114 um, as the
-kit's spacing rules need. Each partition's M5 supply pins take 286 single cuts
-a rail from the M6 straps that cross them, which carry its 23.7 mA at about
-1 mV. The M5 straps over a 64 x 256 SRAM land 915 two-cut arrays on its M4
-pins, over the 256 x 64 SRAM 440 and over the register file 176.
+M6 and M7 straps keep off a band along each partition's north edge, 4.32 um
+below it and 1.08 um above, where the top's wires come down to the
+partition's pins. The M6 to M7 cuts stand 0.078 um apart and the M8 to M9
+cuts 0.114 um, as the kit's spacing rules need. The M5 straps over a 64 x 256
+SRAM land 915 two-cut arrays on its M4 pins, over the 256 x 64 SRAM 440 and
+over the register file 176.
 
-The 2.0% budget is spent as follows at the worst point of the strip, by the
-layer estimates and the drop stage's solution of the placed top:
+The partitions decide the figure. The sign-off feeds a hardened block's
+whole current into each of its supply pins' shapes at the block's middle row,
+so each of a partition's eleven M5 straps takes about 2 mA there, and most of
+it rises through the M6 strap nearest that row and runs along it to the M7
+straps. With 0.16 um M6 and M7 straps every 5.4 um over the partitions, the
+partitions' own M5 straps held 14 of the 19.5 mV of the worst drop
+(ir-model-1, where each layer's resistance was set to zero in turn). Wider
+M6 and M7 straps over the partitions, with M6 twice as dense so that the
+middle row is never more than 1.35 um from one, brought the trial solution
+from 2.79% to 1.62% with the partition unchanged; more or wider straps
+inside the partition did as well, but any change to the partition moved the
+top's placement through its timing views, and detailed routing then no
+longer converged below the notch's inner corner (top-route-4). The straps
+stay on the partitions, so the strip keeps its M6 and M7 tracks.
 
-=================================================== ============
-Part                                                Drop
-=================================================== ============
-rails, via stacks and M5 straps in the strip          1.1 mV
-V5 cuts from the M5 straps to M6                      0.8 mV
-M6, V6, M7 and V7 down from M8                        0.6 mV
-M8 and M9 from the bumps, rest of the solution        9.4 mV
-total at the strip, drop stage                       11.9 mV (1.70%)
-limit                                                14.0 mV (2.0%)
-=================================================== ============
+Sign-off read 1.65% on ``VDD``, worst at u_port2's middle, and 1.69% on
+``VSS``, worst at the register file in the northwest leg (top-signoff-3).
 
 The drop stage solves both rails on the placed top with the same resistances
 as sign-off, the macros at the power above and the top's cells sharing theirs
-by area, and stops the flow above 1.7%, so that only a grid with margin is
-routed. Denser M6 and M7 straps over the strip lowered the drop further but
-left detailed routing with shorts at the partitions' north edges
-(runs/top-route-3.rst).
+by area, and stops the flow above 1.9%. Its solver spreads a partition's
+current over the whole of its supply pins rather than feeding it at the
+middle row, so it reads low over the partitions (1.43% where sign-off read
+2.82%, top-route-3 and top-signoff-2): it guards the grid's connections and
+the top's own cells, and the partitions' share is judged at sign-off.
 
 Margins
 -------

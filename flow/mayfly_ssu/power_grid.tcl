@@ -35,9 +35,23 @@ foreach {lower upper} {M6 M7 M7 M8 M8 M9} {
   }
 }
 
-# Join the partitions' M5 supply pins from the M6 straps that cross them
+# Lay wider straps over each partition, in place of the upper straps there,
+# join its M5 supply pins from the M6 straps that cross them, and join those
+# up to the die's M8
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $hard_blocks
+foreach {layer width spacing pitch offset} $partition_straps {
+  add_pdn_stripe -grid partitions -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+}
 add_pdn_connect -grid partitions -layers {M5 M6}
+foreach {lower upper} {M6 M7 M7 M8} {
+  if {[dict exists $via_cut_pitch $lower]} {
+    set pitch [dict get $via_cut_pitch $lower]
+    add_pdn_connect -grid partitions -layers [list $lower $upper] -cut_pitch [list $pitch $pitch]
+  } else {
+    add_pdn_connect -grid partitions -layers [list $lower $upper]
+  }
+}
 
 # Cross each SRAM's M4 supply pins with M5 straps up to M6
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_macros \
@@ -46,10 +60,11 @@ add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing $sram_str
   -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-# Keep the M7 straps off a band along each partition's north edge while the
-# grid is laid. The top's wires come down to the partition's pins there on
-# M7, and with straps every 5.4 um detailed routing left 55 shorts in that
-# band over the two partitions nearest the notch.
+# Keep the straps of the layers in strap_gap_layers off a band along each
+# partition's north edge while the grid is laid. The top's wires come down to
+# the partition's pins there on M7, and with M7 straps every 5.4 um detailed
+# routing left 55 shorts in that band over the two partitions nearest the
+# notch. M6 keeps off it too, since the partitions' M6 straps are closer.
 set gap_blockages {}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -103,9 +103,25 @@ set upper_straps {
   M9 1.6   1.0   5.4  1.0
 }
 set via_cut_pitch {M6 0.078 M8 0.114}
-# Band along each partition's north edge that M7 straps keep off, below and
-# above the edge
-set strap_gap_layers {M7}
+# Straps over each partition, in place of the upper straps there: layer,
+# width, spacing, pitch and offset from the partition's edge. The sign-off
+# feeds a partition's current into its M5 supply straps at its middle row,
+# and from there it rises through the M6 straps that cross them and runs
+# along them to M7. M6 of 0.288 um joins each M5 strap by two bar cuts of
+# the kit's eight-cut class where 0.16 um took four single cuts, and at
+# 2.7 um the middle row is never more than 1.35 um from one. In the trial
+# solutions these straps took the drop from 2.79% to 1.62% (ir-model-1).
+# They stay over the partitions, so that the strip keeps its M6 and M7
+# tracks: with wider M6 over the whole die detailed routing left 509
+# violations after nine passes (top-route-4).
+set partition_straps {
+  M6 0.288 0.096 2.7  1.35
+  M7 0.288 0.128 5.4  2.7
+}
+# Band along each partition's north edge that M6 and M7 straps keep off,
+# below and above the edge, where the top's wires come down to the
+# partition's pins
+set strap_gap_layers {M6 M7}
 set strap_gap_band {4.32 1.08}
 
 # Static drop at the bumps
@@ -131,6 +147,12 @@ set bump_pad 16.0
 # estimate spreads the cells' power by area, and its hot spots move with the
 # placement: 1.70% read 2.13% at sign-off on one layout, and 1.84% on a later
 # one put the hot spot where the sign-off's power per instance read 1.40%.
+# It also spreads a partition's current over the whole of its supply pins,
+# where the sign-off feeds it in at the pins' middle row, so it reads low
+# over the partitions: 1.43% on the layout whose sign-off read 2.82%
+# (top-route-3, top-signoff-2, ir-model-1). It guards the grid's
+# connections and the top's own cells; the partitions' share is judged at
+# sign-off only.
 set top_drop_budget_pct 1.9
 
 # Scan
