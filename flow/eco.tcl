@@ -18,9 +18,18 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "Routed slack before the ECO: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# A level may give the ECO the port budgets of a further mode in
+# ECO_EXTRA_SDC, whose hold it repairs after the rest with a margin of its
+# own, ECO_EXTRA_HOLD_MARGIN in ps (the file says why)
+set extra_sdc ""
+if {[info exists ::env(ECO_EXTRA_SDC)]} {
+  set extra_sdc $::env(ECO_EXTRA_SDC)
+  set eco_extra_hold_margin $::env(ECO_EXTRA_HOLD_MARGIN)
+}
+
 # Pass the database on untouched when every slack keeps its margin. It is copied rather
 # than written, because the extraction has dropped the router's patches.
-if {$setup_slack >= $setup_margin && $hold_slack >= $eco_hold_margin} {
+if {$extra_sdc eq "" && $setup_slack >= $setup_margin && $hold_slack >= $eco_hold_margin} {
   puts "ECO: nothing to repair"
   file copy -force $::env(IN_DB) $::env(OUT_DB)
   exit
@@ -37,14 +46,48 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+if {$extra_sdc ne ""} {
+  read_constraints $extra_sdc $build/logs/eco_extra_sdc.log
+  puts [format "Hold slack with %s: %.1f ps" [file tail $extra_sdc] [worst_slack -min]]
+  repair_timing -hold -hold_margin $eco_extra_hold_margin
+}
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/reports/eco_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
-
 write_db $::env(OUT_DB)
+
+# Routing the changes moves wires. A level that sets ECO_SECOND_SETUP times
+# them again and, where setup fell short of its margin, repairs it once
+# more, sizing and buffering only what needs it, and routes that change in
+# turn. The database is written before the extraction, which drops the
+# router's patches; the second detailed route checks every net and mends
+# them.
+if {![info exists ::env(ECO_SECOND_SETUP)]} {
+  exit
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set setup_slack [worst_slack -max]
+puts [format "Setup slack after the routed repairs: %.1f ps" $setup_slack]
+if {$setup_slack < $setup_margin} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  write_db $::env(OUT_DB)
+}

@@ -90,7 +90,7 @@ $(LAYOUT)/$(1)/10_fill.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow
 	$$(call run_stage,$(1),flow/fill.tcl,$(LAYOUT)/$(1)/9_detail_route.odb)
 
 $(LAYOUT)/$(1)/11_eco.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/eco.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/10_fill.odb $(2))
-	$$(call run_stage,$(1),flow/eco.tcl,$(LAYOUT)/$(1)/10_fill.odb,$(TIMING_CORNERS))
+	$$(call run_stage,$(1),flow/eco.tcl,$(LAYOUT)/$(1)/10_fill.odb,$(TIMING_CORNERS) $$(ECO_ENV_$(1)))
 
 # The final stage writes final.def and final.v beside final.odb
 $(LAYOUT)/$(1)/final.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/final.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/11_eco.odb $(2))
@@ -106,6 +106,15 @@ endef
 
 $(eval $(call layout_stages,ssu_port,flow/ssu_port/pins.tcl))
 $(eval $(call layout_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib))
+# The top's routed ECO also repairs the hold of the fabric and register
+# ports against their shift budgets, which the flow's constraints leave out
+# (constraints/mayfly_ssu/eco_shift.sdc says why), with a margin in ps. After
+# its repairs and their routes the far ports' request bus missed setup by
+# 27 ps (top-route-4), so the top's ECO times its routes again and repairs
+# setup once more.
+ECO_ENV_mayfly_ssu := ECO_EXTRA_SDC=constraints/mayfly_ssu/eco_shift.sdc ECO_EXTRA_HOLD_MARGIN=5 \
+  ECO_SECOND_SETUP=1
+$(LAYOUT)/mayfly_ssu/11_eco.odb: $(call sums,constraints/mayfly_ssu/eco_shift.sdc)
 # The top's scan clock branches get their delay after the trees are built,
 # against the shift mode's port budgets
 TREE_mayfly_ssu := 7_scan_balance
