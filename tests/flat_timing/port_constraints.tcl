@@ -6,9 +6,8 @@
 # the copy's pins, and keep them in step with those files. The port
 # statements of the partition give way to the top's own.
 set mode $::env(MODE)
-if {$mode ni {func_full func_reduced}} {
-  puts "Partition constraints: none for $mode"
-  return
+if {$mode ni {func_full func_reduced scan_shift}} {
+  error "Partition constraints: no statements for mode $mode"
 }
 
 # Name the clocks on a copy's clock pin, from the cell pins inside
@@ -18,6 +17,32 @@ proc pin_clocks {copy pin} {
     lappend names {*}[lmap clock [get_property $leaf clocks] { get_name $clock }]
   }
   return [lsort -unique $names]
+}
+
+# Scan shift: test_mode puts the scan clock on every tree inside a copy,
+# and the stack clocks run only the rate mux's branch enable synchronizers.
+# Restate the rate mux statements of the partition's scan_shift.sdc on the
+# copy's own stack clocks: each crossing is bound by one period of the
+# receiving clock, at most the partition's longest crossing bound.
+if {$mode eq "scan_shift"} {
+  set scan [get_clocks clk_scan]
+  foreach copy $copies {
+    set full [pin_clocks $copy clk_stk_full]
+    set reduced [pin_clocks $copy clk_stk_red]
+    if {[llength $full] != 1 || [llength $reduced] != 1} {
+      error "$copy: stack clock pins take {$full} and {$reduced}, not one clock each"
+    }
+    set full [get_clocks $full]
+    set reduced [get_clocks $reduced]
+    set_max_delay 1250 -ignore_clock_latency -from [list $scan $reduced] -to $full
+    set_false_path -hold -from [list $scan $reduced] -to $full
+    set_max_delay 1666.7 -ignore_clock_latency -from [list $scan $full] -to $reduced
+    set_false_path -hold -from [list $scan $full] -to $reduced
+    set_max_delay 1666.7 -ignore_clock_latency -from [list $full $reduced] -to $scan
+    set_false_path -hold -from [list $full $reduced] -to $scan
+  }
+  puts "Partition constraints: $mode, [llength $copies] copies"
+  return
 }
 
 # Find every copy's clocks before the case analysis below, so that the
