@@ -34,7 +34,7 @@ def main():
 
     rows.sort()
     with open(args.out, "w", newline="") as stream:
-        writer = csv.writer(stream)
+        writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(["name", "figure", "value"])
         writer.writerows(rows)
     print(f"record_figures: wrote {args.out}")
