@@ -102,13 +102,16 @@ Top grid                                          ``VDD``          ``VSS``
 ================================================= ================ ================
 Bumps, feed points on M9                          36, 102          34, 91
 M8 and M9 straps, width and pitch                 1.6 um, 5.4 um   1.6 um, 5.4 um
-Worst static drop in the top's grid (limit 2.0%)  2.82%            2.54%
-Place of the worst drop                           u_port5's centre u_port5's centre
-Run                                               top-signoff-2    top-signoff-2
+M6 and M7 straps over each partition              0.288 um, 2.7 um and 5.4 um
+Worst static drop in the top's grid (limit 2.0%)  1.65%            1.69%
+Place of the worst drop                           u_port2's middle register file
+Both levels added (limit 3.0%)                    1.91%            1.92%
+Run                                               top-signoff-4    top-signoff-4
 ================================================= ================ ================
 
-The top's drop is over its limit, so the combined drop is too; see what is
-not signed off below.
+The sign-off feeds each partition's current into its M5 supply straps at the
+partition's middle row; the top's M6 and M7 straps over the partitions are
+sized for that (the plan's power section).
 
 Clocks
 ------
@@ -157,6 +160,12 @@ Mode             Clock and sinks                  Pins       Insertion Skew  Ins
 ``scan_shift``   ``clk_scan``, every tree         72,881     744.6     416.6 502.9     288.4 100             reported,
                                                                                                              over
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
+
+The table comes from clocks-1, on an earlier layout. On release-1,
+``clk_core`` reads 100.7 ps of skew and 485.7 ps of insertion at SS, and
+77.5 ps and 323.4 ps at FF (``make clk-core-skew``), and the worst stack tree
+48.4 ps and 283.5 ps at SS (``make stack-skew``); ``make clock-reports`` was
+not run on it.
 
 The eight stack trees differ by less than 1 ps, because each partition's
 stack clock pins sit right above the block's own. The stack figures run from
@@ -311,20 +320,21 @@ partitions as blocks. The top's views stand for the whole block.
 Not signed off
 --------------
 
-These items were open after top-signoff-2; ``signoff/pending`` keeps the
-current list.
+The partition is signed off (SIGNOFF PASS). The top's sign-off ends in
+SIGNOFF OPEN, so it is not signed off; these items were open after
+release-1, and ``signoff/pending`` keeps the current list.
 
 ==================================== ===================================================================
-Item                                 State after top-signoff-2
+Item                                 State after release-1
 ==================================== ===================================================================
-Hold in ``scan_shift``               -0.4 ps at FF on seven fabric inputs to the ingress registers
-Static drop                          2.82% on ``VDD`` and 2.54% on ``VSS`` against 2%, worst at a
-                                     partition's centre
-Combined static drop of both levels  fails with the top's drop above
 Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
-                                     partitions, and passed by the project's own check through the
-                                     partition's sign-off
+                                     partitions (a ``tool:`` row), and passed by the project's own check
+                                     through the partition's sign-off
+Flat hold in ``scan_shift`` at FF    -30.7 ps inside each partition, from its stack tree to its core
+                                     tree's synchronizers: in shift the top's scan clock reaches the
+                                     partition's clk_scan pin through delay cells and its clk_core pin
+                                     through the core tree, and the two differ by more at FF than the
+                                     partition allows for
 Rate mux output phases               611 ps at SS and 620 ps at FF against 625 ps, on every low phase at
                                      full rate; no request is lost across the rate changes
-Flat timing and ``clk_core`` skew    not measured on this layout
 ==================================== ===================================================================

@@ -29,4 +29,10 @@ top-route-3   mayfly_ssu GDS            -2.2     -0.0039  +14.9 0 (GR)          
 model-1       both       Murphi models  n/a      n/a      n/a   n/a             n/a     4 pass, 11 fail    model-1.rst
 top-signoff-2 ssu_port   sign-off       +84.9    0        +12.8 0 (GR)          0       SIGNOFF PASS       top-signoff-2.rst
 top-signoff-2 mayfly_ssu sign-off       +7.2     0        -0.4  0 (GR)          0       2.82% drop         top-signoff-2.rst
+ir-model-1    mayfly_ssu drop trials    n/a      n/a      n/a   n/a             n/a     2.79% to 1.48%     ir-model-1.rst
+top-route-4   mayfly_ssu GDS            +2.4     0        +15.2 0 (GR)          0       1.62% drop (trial) top-route-4.rst
+top-signoff-3 mayfly_ssu sign-off       -9.4     -0.0094  met   0 (GR)          0       1.69% drop         top-signoff-3.rst
+top-signoff-4 mayfly_ssu sign-off       +10.0    0        +9.2  0 (GR)          0       SIGNOFF OPEN       top-signoff-3.rst
+release-1     both       sign-off,      +10.0    0        +9.2  0 (GR)          0       PASS / OPEN        release-1.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
