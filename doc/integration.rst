@@ -164,8 +164,10 @@ Mode             Clock and sinks                  Pins       Insertion Skew  Ins
 The table comes from clocks-1, on an earlier layout. On release-1,
 ``clk_core`` reads 100.7 ps of skew and 485.7 ps of insertion at SS, and
 77.5 ps and 323.4 ps at FF (``make clk-core-skew``), and the worst stack tree
-48.4 ps and 283.5 ps at SS (``make stack-skew``); ``make clock-reports`` was
-not run on it.
+48.4 ps and 283.5 ps at SS (``make stack-skew``). ``make clock-reports`` on
+release-1 gives ``clk_reg`` 25.4 ps of skew and 127.1 ps of insertion at SS,
+and ``clk_scan`` over every tree in ``scan_shift`` 288.8 ps and 832.6 ps at
+SS, 188.9 ps and 521.6 ps at FF (runs/release-1.rst).
 
 The eight stack trees differ by less than 1 ps, because each partition's
 stack clock pins sit right above the block's own. The stack figures run from

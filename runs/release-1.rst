@@ -94,3 +94,42 @@ The top's manifest (``build/handoff/mayfly_ssu/manifest.txt``) begins::
 
 ``runs/signoff.csv`` was then written from the two sign-off reports of this
 run (``scripts/record_figures.py``).
+
+Afterwards, with the ECO's routing steps put in one procedure (commit
+``3ef5404``), ``make layout-top`` in the same clone ran both levels' ECO
+stages again and wrote the same databases: the final stages, which follow
+them by content, did not run, and the top's DEF still compared equal.
+
+Clock reports
+-------------
+
+``make clock-reports FLAT_TIMING_JOBS=3`` in the same clone, on the
+release's sign-off folders. ``make handoff`` does not build these reports;
+this target does, and it ends with status 2 because ``clk_core`` misses its
+skew limit. Summary (``build/checks/clock-reports/summary.txt``)::
+
+  stack_trees              STACK SKEW PASS
+  clk_core_func_full       CLK CORE SKEW FAIL (1 failures)
+  clk_core_func_reduced    CLK CORE SKEW FAIL (1 failures)
+  clk_core_levels          CLK CORE REPORT WRITTEN
+  clk_reg_levels           CLK REG REPORT WRITTEN
+  clk_scan_scan_shift      SCAN CLOCK REPORT WRITTEN (skew not judged)
+
+``clk_core`` in ``func_full`` (the same in ``func_reduced``)::
+
+  Corner    Pins  Insertion ps  Skew ps  Late only ps  Result
+  slow     62178         485.7    100.7          38.1  FAIL
+  fast     62178         323.4     77.5          42.5  pass
+
+``clk_reg``::
+
+  Mode          Corner    Pins  Earliest    Mean  Insertion   Skew  Late only
+  func_full     slow       191     101.7   112.8      127.1   25.4        6.1
+  func_full     fast       191      57.3    64.5       77.7   20.5       10.1
+
+``clk_scan`` over every tree in ``scan_shift``, reported against 100 ps but
+not judged::
+
+  Corner    Pins  Insertion ps  Skew ps  Late only ps  Mean gap ps
+  slow     72881         832.6    288.8         201.3        182.6
+  fast     72881         521.6    188.9         138.0        124.0
