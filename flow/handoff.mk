@@ -180,12 +180,43 @@ $(foreach level,ssu_port mayfly_ssu,$(foreach mode,$(HANDOFF_MODES),$(eval $(cal
 $(foreach level,ssu_port mayfly_ssu,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call alone_check,$(level),$(mode),$(HANDOFF_WORK)/$(level)/$(mode),$(corner))))))
 
-.PHONY: handoff handoff-port handoff-top
+# Skew and insertion reports of each mode, from the sign-off outputs of both
+# levels linked flat (make clock-reports, tests/levels.mk). They describe the
+# layout handed off only if the sign-off read it, so the sign-off's record of
+# each level's routed DEF must match the layout's: run make signoff first. A
+# clock over its limit is reported as measured and does not stop the
+# hand-off; a report that is missing, cut short or without its verdict does.
+# It can be seen to fail with a layout that the sign-off did not read.
+TOP_SIGNOFF ?= build/signoff/mayfly_ssu
+PORT_SIGNOFF ?= build/signoff/ssu_port
+TOP_CLOCK_REPORTS := $(TOP_HANDOFF)/clock_reports
+CLOCK_REPORT_ARGS = --layout $(LAYOUT) --top-signoff $(TOP_SIGNOFF) --port-signoff $(PORT_SIGNOFF)
+
+$(HANDOFF_WORK)/signoff_sums/%.sha256: FORCE_HANDOFF_SUM
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new || { rm -f $@.new; echo "hand-off: $* is missing, so run make signoff first" >&2; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_CLOCK_REPORTS)/summary.txt: $(call handoff_sums,scripts/handoff/clock_reports.py tests/levels.mk \
+    $(wildcard tests/flat_timing/*.py tests/flat_timing/*.tcl tests/clock_reports/*.py)) \
+    $(patsubst %,$(HANDOFF_WORK)/signoff_sums/%.sha256,$(foreach level,$(TOP_SIGNOFF) $(PORT_SIGNOFF), \
+    $(level)/report.json $(level)/layout/final.v $(level)/parasitics/SS.spef $(level)/parasitics/FF.spef)) \
+    $(call layout_sums,$(LAYOUT)/mayfly_ssu/final.def $(LAYOUT)/ssu_port/final.def)
+	python3 scripts/handoff/clock_reports.py --check-inputs $(CLOCK_REPORT_ARGS)
+	status=0; $(MAKE) --no-print-directory clock-reports CHECKS=$(HANDOFF_WORK)/checks \
+	  TOP_SIGNOFF=$(TOP_SIGNOFF) PORT_SIGNOFF=$(PORT_SIGNOFF) || status=$$?; \
+	python3 scripts/handoff/clock_reports.py $(CLOCK_REPORT_ARGS) --reports $(HANDOFF_WORK)/checks/clock-reports \
+	  --make-status $$status --out $(TOP_CLOCK_REPORTS)
+
+.PHONY: handoff handoff-port handoff-top handoff-clocks
 handoff-port: $(PORT_HANDOFF)/manifest.txt
 	@cat $<
 
 handoff-top: $(TOP_HANDOFF)/manifest.txt
 	@cat $<
 
-handoff: handoff-port handoff-top
+handoff-clocks: $(TOP_CLOCK_REPORTS)/summary.txt
+	@cat $<
+
+handoff: handoff-port handoff-top handoff-clocks
 	@grep -h "^sdc compare" $(foreach level,ssu_port mayfly_ssu,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(mode)/compare.txt))
