@@ -93,8 +93,8 @@ $(LAYOUT)/$(1)/11_eco.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/
 	$$(call run_stage,$(1),flow/eco.tcl,$(LAYOUT)/$(1)/10_fill.odb,$(TIMING_CORNERS) $$(ECO_ENV_$(1)))
 
 # The final stage writes final.def and final.v beside final.odb
-$(LAYOUT)/$(1)/final.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/final.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/11_eco.odb $(2))
-	$$(call run_stage,$(1),flow/final.tcl,$(LAYOUT)/$(1)/11_eco.odb,$(TIMING_CORNERS))
+$(LAYOUT)/$(1)/final.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/final.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/$(or $(ECO_LAST_$(1)),11_eco).odb $(2))
+	$$(call run_stage,$(1),flow/final.tcl,$(LAYOUT)/$(1)/$(or $(ECO_LAST_$(1)),11_eco).odb,$(TIMING_CORNERS))
 
 $(LAYOUT)/$(1)/final.gds: $(call sums,scripts/merge_gds.py $(LAYOUT)/$(1)/final.odb $(GDS_INPUTS_$(1)))
 	@echo "layout $(1): final.gds"
@@ -115,6 +115,14 @@ $(eval $(call layout_stages,mayfly_ssu,$(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/
 ECO_ENV_mayfly_ssu := ECO_EXTRA_SDC=constraints/mayfly_ssu/eco_shift.sdc ECO_EXTRA_HOLD_MARGIN=5 \
   ECO_SECOND_SETUP=1
 $(LAYOUT)/mayfly_ssu/11_eco.odb: $(call sums,constraints/mayfly_ssu/eco_shift.sdc)
+# The top's clock branches to the partitions change once more on the routed
+# database: a buffer in front of the earliest partitions' clk_core pins, and
+# clock buffers in place of the scan clock branches' delay cells
+# (flow/mayfly_ssu/clock_eco.tcl says why)
+ECO_LAST_mayfly_ssu := 12_clock_eco
+$(LAYOUT)/mayfly_ssu/12_clock_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/clock_eco.tcl $(SDC_mayfly_ssu) constraints/mayfly_ssu/eco_shift.sdc $(LAYOUT)/mayfly_ssu/11_eco.odb $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib)
+	$(call run_stage,mayfly_ssu,flow/mayfly_ssu/clock_eco.tcl,$(LAYOUT)/mayfly_ssu/11_eco.odb,$(TIMING_CORNERS) $(ECO_ENV_mayfly_ssu))
+
 # The top's scan clock branches get their delay after the trees are built,
 # against the shift mode's port budgets
 TREE_mayfly_ssu := 7_scan_balance

@@ -1,0 +1,148 @@
+# Clock ECO on the routed top
+#
+# Two changes to the clock branches that reach the partitions, made on the
+# routed database after the timing ECO, then routed as an ECO of their own.
+#
+# clk_core: the partitions whose clk_core pin the core tree reaches first
+# took the earliest clk_core arrival of the whole block, 385.0 ps at SS
+# against the latest, 485.7 ps at a top flop, a skew of 100.7 ps across both
+# levels over the 100 ps limit (release-1). One clock buffer in front of the
+# pin of those partitions moves their flops 18 to 21 ps later at SS, which
+# leaves the earliest arrival at the top's own flops.
+#
+# Scan clock: in shift the partition's stack trees take the scan clock from
+# its clk_scan pin and its core tree takes it from clk_core, behind the top's
+# core tree. The scan clock balance put four delay cells (HB4) on each
+# partition's clk_scan branch, sized at SS. Those cells are about 2.0 times
+# slower at SS than at FF, the core tree's buffers and wires about 1.5 times, so
+# at FF the stack trees ran early and the stack-to-core synchronizer inputs
+# inside each partition missed hold by up to 30.7 ps in the flat check while
+# they passed at SS. Here the delay cells give way to clock buffers, 1.65 to
+# 1.75 times slower at SS, nearer the tree, in a number chosen for each partition to
+# centre its window between the stack-to-core and core-to-stack hold paths
+# at FF while both keep margin at SS. The numbers come from the flat check's
+# worst paths of each partition on release-1 and the arrival that each buffer
+# adds at the partition pin, measured on that layout (runs/clock-eco-1.rst).
+# The flat check judges the result: the top's timing sees each partition
+# through its view and can't see those paths.
+
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(IN_DB)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Partitions whose clk_core pin gets a clock buffer in front of it
+set core_pin_buffer BUFx16f_ASAP7_75t_L
+set core_pin_delayed {u_port2 u_port5 u_port6}
+
+# Clock buffers on each partition's scan clock branch, in place of its delay
+# cells: partition, the branch driver's cell, and the buffers in the order
+# inserted in front of the driver, each inserted one nearest the driver, as
+# cell and count. The first choice of counts came from arrivals estimated on
+# release-1's placement and put the stack trees 3 to 12 ps later at FF than
+# the centre of each window (clock-eco-1); the drivers and the counts here
+# take that back.
+set scan_branches {
+  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
+  u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
+  u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 4 BUFx12_ASAP7_75t_L 8}
+  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 1}
+  u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 3}
+}
+set scan_delay_cells 4
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC) $build/logs/clock_eco_sdc.log
+set_propagated_clock [all_clocks]
+
+# Time the routed wires
+set spef $build/reports/clock_eco.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts [format "Routed slack before the clock ECO: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Location of a pin in um
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin in the layout"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Put a buffer in front of one load pin, at the pin
+proc buffer_pin {pin cell name} {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [pin_location $pin] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Instances whose names match a pattern, which must number exactly count
+proc named_instances {pattern count} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != $count} {
+    error "[llength $names] instances match $pattern, not $count: $names"
+  }
+  return $names
+}
+
+remove_fillers
+global_route -start_incremental
+
+foreach copy $core_pin_delayed {
+  buffer_pin $copy/clk_core $core_pin_buffer clock_eco_${copy}_core
+  puts "$copy: $core_pin_buffer in front of clk_core"
+}
+
+foreach {copy driver_cell buffers} $scan_branches {
+  # The balance stage named its cells scan_delay_<copy>_<index>, to which the
+  # tool appended a number, and the branch's driver scan_delay_<copy>_driver
+  set delay_cells [named_instances "^scan_delay_${copy}_\[1-$scan_delay_cells\]\[0-9\]+\$" $scan_delay_cells]
+  remove_buffers {*}$delay_cells
+  set driver [named_instances "^scan_delay_${copy}_driver\[0-9\]+\$" 1]
+  replace_cell $driver $driver_cell
+  set driver_input [get_full_name [get_pins -of_objects [get_cells $driver] -filter "direction == input"]]
+  set index 0
+  foreach {cell count} $buffers {
+    for {set k 0} {$k < $count} {incr k} {
+      buffer_pin $driver_input $cell clock_eco_${copy}_scan_[incr index]
+    }
+  }
+  puts "$copy: $scan_delay_cells delay cells removed, driver $driver_cell, buffers $buffers on the scan clock branch"
+}
+
+# Repair what the moved clocks broke, as the timing ECO does
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists ::env(ECO_EXTRA_SDC)]} {
+  read_constraints $::env(ECO_EXTRA_SDC) $build/logs/clock_eco_extra_sdc.log
+  repair_timing -hold -hold_margin $::env(ECO_EXTRA_HOLD_MARGIN)
+}
+
+# Legalize, route the changes, fill again and write the database
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/clock_eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+write_db $::env(OUT_DB)
