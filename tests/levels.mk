@@ -20,7 +20,7 @@ FLAT_TIMING_JOBS ?= 6
 LEVELS_TIMING = --top-signoff $(TOP_SIGNOFF) --port-signoff $(PORT_SIGNOFF) --sdc-dir constraints/mayfly_ssu \
   $(foreach lib,$(LEVELS_MACRO_LIBS),--macro-lib $(lib)) --timer $(TIMER) --jobs $(FLAT_TIMING_JOBS)
 
-.PHONY: flat-timing clk-core-skew stack-skew clock-reports combined-ir
+.PHONY: flat-timing clk-core-skew stack-skew clock-reports combined-ir scan-windows
 
 # Setup and hold of the top linked flat with its routed partitions, every
 # mode at the slow and fast corners. It can be seen to fail with
@@ -32,6 +32,16 @@ flat-timing:
 	@mkdir -p $(CHECKS)/flat-timing
 	python3 tests/flat_timing/flat_timing_check.py $(LEVELS_TIMING) --out $(CHECKS)/flat-timing \
 	  $(FLAT_TIMING_ARGS) | tee $(CHECKS)/flat-timing.txt
+
+# Shift hold windows between each partition copy's stack and core trees,
+# reported at the slow and fast corners, not judged: the figures from which
+# flow/mayfly_ssu/clock_eco.tcl sets each scan clock branch. It fails on a
+# missing input, or when a copy has no path in a direction, as a partition
+# netlist without its rate mux would give.
+scan-windows:
+	@mkdir -p $(CHECKS)/scan-windows
+	python3 tests/flat_timing/scan_windows.py $(LEVELS_TIMING) --out $(CHECKS)/scan-windows \
+	  | tee $(CHECKS)/scan-windows.txt
 
 # clk_core skew and insertion over the top's flops, the SRAMs and every
 # partition copy's flops, in func_full at the slow and fast corners. It can
