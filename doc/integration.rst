@@ -300,7 +300,14 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels, the top into
-``build/handoff/mayfly_ssu`` and the partition into ``build/handoff/ssu_port``.
+``build/handoff/mayfly_ssu`` and the partition into ``build/handoff/ssu_port``,
+and the per-mode clock skew and insertion reports into
+``build/handoff/mayfly_ssu/clock_reports`` (run ``make signoff`` first: the
+reports are timed flat on the sign-off folders, which must have signed off
+the layout handed off). On release-2 they give ``clk_core`` 93.9 ps of skew
+and 486.7 ps of insertion at SS (77.6 ps and 324.0 ps at FF), ``clk_reg``
+25.4 ps and 127.2 ps at SS, and ``clk_scan`` over every tree in
+``scan_shift`` 323.5 ps and 867.6 ps at SS (runs/release-2.rst).
 Corners are slow, typical and fast, and modes are ``func_full``,
 ``func_reduced`` and ``scan_shift``.
 
@@ -324,19 +331,16 @@ Not signed off
 
 The partition is signed off (SIGNOFF PASS). The top's sign-off ends in
 SIGNOFF OPEN, so it is not signed off; these items were open after
-release-1, and ``signoff/pending`` keeps the current list.
+release-2, and ``signoff/pending`` keeps the current list. Flat timing and
+``clk_core`` skew across both levels, open after release-1, pass in
+release-2 (scan shift hold +3.5 ps at FF, ``clk_core`` skew 93.9 ps at SS).
 
 ==================================== ===================================================================
-Item                                 State after release-1
+Item                                 State after release-2
 ==================================== ===================================================================
 Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
                                      partitions (a ``tool:`` row), and passed by the project's own check
                                      through the partition's sign-off
-Flat hold in ``scan_shift`` at FF    -30.7 ps inside each partition, from its stack tree to its core
-                                     tree's synchronizers: in shift the top's scan clock reaches the
-                                     partition's clk_scan pin through delay cells and its clk_core pin
-                                     through the core tree, and the two differ by more at FF than the
-                                     partition allows for
 Rate mux output phases               611 ps at SS and 620 ps at FF against 625 ps, on every low phase at
                                      full rate; no request is lost across the rate changes
 ==================================== ===================================================================

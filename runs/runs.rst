@@ -37,4 +37,6 @@ release-1     both       sign-off,      +10.0    0        +9.2  0 (GR)          
                          hand-off
 clock-eco-1   mayfly_ssu clock ECO, GDS +10.1     0        +10.1 0 (GR)          0       flat shift -1.5 ps clock-eco-1.rst
 clock-eco-2   mayfly_ssu clock ECO, GDS +10.1     0        +13.5 0 (GR)          0       flat shift +3.5 ps clock-eco-1.rst
+release-2     both       sign-off,      +10.1    0        +10.0 0 (GR)          0       PASS / OPEN        release-2.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
