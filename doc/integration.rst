@@ -167,7 +167,8 @@ The table comes from clocks-1, on an earlier layout. On release-1,
 48.4 ps and 283.5 ps at SS (``make stack-skew``). ``make clock-reports`` on
 release-1 gives ``clk_reg`` 25.4 ps of skew and 127.1 ps of insertion at SS,
 and ``clk_scan`` over every tree in ``scan_shift`` 288.8 ps and 832.6 ps at
-SS, 188.9 ps and 521.6 ps at FF (runs/release-1.rst).
+SS, 188.9 ps and 521.6 ps at FF (runs/release-1.rst). After the clock ECO, release-2 reads ``clk_core`` 93.9 ps
+and 486.7 ps at SS and 77.6 ps and 324.0 ps at FF (runs/release-2.rst).
 
 The eight stack trees differ by less than 1 ps, because each partition's
 stack clock pins sit right above the block's own. The stack figures run from
