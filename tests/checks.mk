@@ -133,6 +133,29 @@ rate-switch-timed: rate-switch-sdf $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cel
 	  > $(RATE_SWITCH_TIMED)/files.f
 	$(call run_check,$(patsubst $(CHECKS)/%,%,$(RATE_SWITCH_TIMED)),rate_switch_tb,$(RATE_SWITCH_TIMED)/files.f,$(RATE_SWITCH_TIMED_ARGS),RATE SWITCH PASS)
 
+# Trials of the rate mux's clock path: an ECO on a copy of the routed
+# partition (tests/rate_switch/duty_trial.tcl names them), timed by the same
+# bench at both corners. The layout itself is left alone.
+RATE_SWITCH_TRIAL ?= scan-gate
+RATE_SWITCH_TRIAL_BUFFER ?=
+RATE_SWITCH_TRIAL_DB ?= $(LAYOUT)/ssu_port/final.odb
+RATE_SWITCH_TRIAL_DIR = $(CHECKS)/rate-switch-trial/$(RATE_SWITCH_TRIAL)$(if $(RATE_SWITCH_TRIAL_BUFFER),-$(RATE_SWITCH_TRIAL_BUFFER))
+
+.PHONY: rate-switch-trial
+rate-switch-trial:
+	@test -f $(RATE_SWITCH_TRIAL_DB) || { echo "rate-switch-trial: no routed partition $(RATE_SWITCH_TRIAL_DB)"; exit 1; }
+	@mkdir -p $(RATE_SWITCH_TRIAL_DIR)
+	@echo "rate-switch-trial: $(RATE_SWITCH_TRIAL) on $(RATE_SWITCH_TRIAL_DB), log in $(RATE_SWITCH_TRIAL_DIR)/eco.log"
+	@LEVEL=ssu_port FLOW_DIR=flow BUILD=$(RATE_SWITCH_TRIAL_DIR) IN_DB=$(RATE_SWITCH_TRIAL_DB) \
+	  OUT_DB=$(RATE_SWITCH_TRIAL_DIR)/final.odb TRIAL=$(RATE_SWITCH_TRIAL) TRIAL_BUFFER=$(RATE_SWITCH_TRIAL_BUFFER) \
+	  $(PNR) $(PNR_FLAGS) tests/rate_switch/duty_trial.tcl > $(RATE_SWITCH_TRIAL_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(RATE_SWITCH_TRIAL_DIR)/eco.log; echo "rate-switch-trial: FAILED"; exit 1; }
+	@grep -E '^(Trial|\[INFO DRT-0199\])' $(RATE_SWITCH_TRIAL_DIR)/eco.log
+	@status=0; for corner in slow fast; do \
+	  $(MAKE) --no-print-directory rate-switch-timed RATE_SWITCH_CORNER=$$corner CHECKS=$(RATE_SWITCH_TRIAL_DIR) \
+	    RATE_SWITCH_DEF=$(RATE_SWITCH_TRIAL_DIR)/final.def RATE_SWITCH_NETLIST=$(RATE_SWITCH_TRIAL_DIR)/final.v || status=1; \
+	done; exit $$status
+
 # Skew and insertion of the partition's stack tree at both rates, on the
 # routed netlist and its extracted wires. It can be seen to fail with
 # CLOCK_TREE_ARGS=--skew-limit=40.

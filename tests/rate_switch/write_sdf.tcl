@@ -36,7 +36,10 @@ set core_lead [expr {$total / [llength $sinks]}]
 puts [format "Core clock mean arrival: %.1f ps over %d flops (%s delays)" $core_lead [llength $sinks] $column]
 
 # Report the full-rate rise and fall delays to the mux output
-set mux_output [get_pins u_rate_mux.u_stack_clock_mux.u_mux/Y]
+set mux_output [get_pins -of_objects [get_nets u_rate_mux.u_stack_clock_mux.clk_out] -filter "direction == output"]
+if {[llength $mux_output] != 1} {
+  error "the rate mux output net has [llength $mux_output] drivers"
+}
 with_output_to_variable arrivals [list report_arrival -scene $corner -digits 3 $mux_output]
 puts $arrivals
 set number {(-?[0-9.]+)}
