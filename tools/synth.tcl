@@ -69,10 +69,10 @@ set_thread_count 4
 # Constrain every mode at once
 read_sdc -read_dir /opt/signoff constraints/$level/flow.sdc
 
-# Keep the clock muxes and the rate mux OR as written, so that no other
+# Keep the clock muxes as written, so that no other
 # logic is merged into the clock paths
 set clock_cells {
-  ssu_port {u_rate_mux.u_clock_or u_rate_mux.u_stack_clock_mux}
+  ssu_port {u_rate_mux.u_stack_clock_mux}
   mayfly_ssu {u_core_clock_mux u_reg_clock_mux}
 }
 set_dont_touch [get_cells [dict get $clock_cells $level]]
