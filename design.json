@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/ssu_clock_gate.sv",
     "rtl/common/ssu_clock_mux.sv",
-    "rtl/common/ssu_clock_or.sv",
     "rtl/common/ssu_reset_sync.sv",
     "rtl/common/ssu_sync.sv",
     "rtl/common/ssu_sync_reset.sv",
@@ -15,6 +14,7 @@
     "rtl/port/ssu_port_ingress.sv",
     "rtl/port/ssu_port_stack.sv",
     "rtl/port/ssu_port_tracker.sv",
+    "rtl/port/ssu_stack_clock_mux.sv",
     "rtl/port/ssu_rate_mux.sv",
     "rtl/port/ssu_port.sv",
     "rtl/top/ssu_dispatch.sv",

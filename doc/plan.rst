@@ -165,6 +165,16 @@ clock mux, and must meet skew in both rate modes. A rate change follows the
 sequence in the interface document. No output pulse is shorter than 625 ps,
 half of the faster period.
 
+Because the full-rate source is a 50% clock, that limit leaves the path from
+the pin to the mux output no room for a difference between its rise and
+fall delays. The OR and the test clock mux are therefore built as a NAND of
+the inverted branches followed by two levels of NAND gates, whose side
+inputs are all high in functional use. Both edges then pass the same gates
+with the same input states, and a running ``clk_scan`` no longer changes the
+delay from the functional input, as it did through an AND-OR cell. The
+full-rate branch enters the combining gate on its B input, whose rise and
+fall differ less than A's, to offset the slower rise of the output gate.
+
 Test clocks
 ~~~~~~~~~~~
 

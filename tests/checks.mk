@@ -133,17 +133,18 @@ rate-switch-timed: rate-switch-sdf $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cel
 	  > $(RATE_SWITCH_TIMED)/files.f
 	$(call run_check,$(patsubst $(CHECKS)/%,%,$(RATE_SWITCH_TIMED)),rate_switch_tb,$(RATE_SWITCH_TIMED)/files.f,$(RATE_SWITCH_TIMED_ARGS),RATE SWITCH PASS)
 
-# Trials of the rate mux's clock path: an ECO on a copy of the routed
+# Trials of the rate mux's clock path: an ECO on a copy of a routed
 # partition (tests/rate_switch/duty_trial.tcl names them), timed by the same
-# bench at both corners. The layout itself is left alone.
+# bench at both corners. The trials edit the OR and AND-OR stack clock mux of
+# release 1.1, so RATE_SWITCH_TRIAL_DB must name that release's final.odb.
 RATE_SWITCH_TRIAL ?= scan-gate
 RATE_SWITCH_TRIAL_BUFFER ?=
-RATE_SWITCH_TRIAL_DB ?= $(LAYOUT)/ssu_port/final.odb
+RATE_SWITCH_TRIAL_DB ?=
 RATE_SWITCH_TRIAL_DIR = $(CHECKS)/rate-switch-trial/$(RATE_SWITCH_TRIAL)$(if $(RATE_SWITCH_TRIAL_BUFFER),-$(RATE_SWITCH_TRIAL_BUFFER))
 
 .PHONY: rate-switch-trial
 rate-switch-trial:
-	@test -f $(RATE_SWITCH_TRIAL_DB) || { echo "rate-switch-trial: no routed partition $(RATE_SWITCH_TRIAL_DB)"; exit 1; }
+	@test -n "$(RATE_SWITCH_TRIAL_DB)" -a -f "$(RATE_SWITCH_TRIAL_DB)" || { echo "rate-switch-trial: RATE_SWITCH_TRIAL_DB must name release 1.1's routed partition"; exit 1; }
 	@mkdir -p $(RATE_SWITCH_TRIAL_DIR)
 	@echo "rate-switch-trial: $(RATE_SWITCH_TRIAL) on $(RATE_SWITCH_TRIAL_DB), log in $(RATE_SWITCH_TRIAL_DIR)/eco.log"
 	@LEVEL=ssu_port FLOW_DIR=flow BUILD=$(RATE_SWITCH_TRIAL_DIR) IN_DB=$(RATE_SWITCH_TRIAL_DB) \
@@ -167,7 +168,7 @@ clock-tree-port: $(LAYOUT)/ssu_port/final.odb
 	@mkdir -p $(CHECKS)
 	python3 tests/clock_tree/clock_tree_check.py --level ssu_port --netlist $(LAYOUT)/ssu_port/final.v \
 	  --spef $(LAYOUT)/ssu_port/reports/final.spef --sdc-dir constraints/ssu_port \
-	  --stack-mux-pin u_rate_mux.u_stack_clock_mux.u_mux/Y --timer $(TIMER) \
+	  --stack-mux-pin u_rate_mux.u_stack_clock_mux.u_output/Y --timer $(TIMER) \
 	  --out $(CHECKS)/clock-tree-port $(CLOCK_TREE_ARGS) | tee $(CHECKS)/clock-tree-port.txt
 
 # Scan shift through every chain of a level's routed netlist. The check can be

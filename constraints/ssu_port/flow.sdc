@@ -84,8 +84,9 @@ set_input_delay {*}$scan_clock -min 0 $scan_controls
 # test_mode switches the stack clock mux only while the tester holds every
 # clock stopped, as a test starts or ends, so no clock edge meets a change of
 # its select. The gating checks at the select pins would time a switch under
-# a running clock that never happens, so they are disabled on the mux cell.
-set_disable_inferred_clock_gating [get_cells u_rate_mux.u_stack_clock_mux.u_mux]
+# a running clock that never happens, so they are disabled on the mux gates.
+set_disable_inferred_clock_gating [get_cells {u_rate_mux.u_stack_clock_mux.u_functional
+  u_rate_mux.u_stack_clock_mux.u_scan u_rate_mux.u_stack_clock_mux.u_output}]
 
 set stack_gate_enables [get_pins {u_rate_mux.u_gate_full.u_icg/SE u_rate_mux.u_gate_red.u_icg/SE}]
 # scan_en also opens the rate mux's two clock gates, which run on the stack

@@ -17,7 +17,6 @@ module ssu_rate_mux (
   logic reduced_request;
   logic clk_full_gated;
   logic clk_reduced_gated;
-  logic clk_functional;
 
   // Start a branch only once the other branch is off
   assign full_request = !reduced_select & !reduced_active;
@@ -42,7 +41,7 @@ module ssu_rate_mux (
     .q     (reduced_active)
   );
 
-  // Gate each branch and combine them
+  // Gate each branch
   ssu_clock_gate u_gate_full (
     .clk         (clk_full),
     .enable      (full_active),
@@ -57,18 +56,13 @@ module ssu_rate_mux (
     .gclk        (clk_reduced_gated)
   );
 
-  ssu_clock_or u_clock_or (
-    .clk_a   (clk_full_gated),
-    .clk_b   (clk_reduced_gated),
-    .clk_out (clk_functional)
-  );
-
-  // Take the scan clock in test mode
-  ssu_clock_mux u_stack_clock_mux (
-    .clk_func  (clk_functional),
-    .clk_scan  (clk_scan),
-    .test_mode (test_mode),
-    .clk_out   (clk_out)
+  // Combine the branches and take the scan clock in test mode
+  ssu_stack_clock_mux u_stack_clock_mux (
+    .clk_full_gated    (clk_full_gated),
+    .clk_reduced_gated (clk_reduced_gated),
+    .clk_scan          (clk_scan),
+    .test_mode         (test_mode),
+    .clk_out           (clk_out)
   );
 
 endmodule

@@ -30,7 +30,7 @@ proc tree_registers {net_name} {
 }
 
 foreach copy $copies {
-  set stack_net [get_full_name [get_nets -of_objects [get_pins $copy/u_rate_mux.u_stack_clock_mux.u_mux/Y]]]
+  set stack_net [get_full_name [get_nets -of_objects [get_pins $copy/u_rate_mux.u_stack_clock_mux.u_output/Y]]]
   set stack [get_cells [tree_registers $stack_net]]
   set core [get_cells [tree_registers $copy/clk_core]]
   puts "Trees $copy: [llength $stack] stack tree cells, [llength $core] core tree cells"

@@ -20,7 +20,7 @@ proc tree_clock {name pin expected} {
 }
 
 set tree_mode $::env(MODE)
-set stack_mux_pin u_rate_mux.u_stack_clock_mux.u_mux/Y
+set stack_mux_pin u_rate_mux.u_stack_clock_mux.u_output/Y
 
 # Take each copy's stack clock from the top's pins of the same port number
 foreach copy $copies {
