@@ -26,6 +26,14 @@ puts [format "Cell area %.1f um2 with %d flops as scan flops" $cell_area $flop_c
 puts [format "Footprint %.1f um2 at %.0f%%, outline %.3f x %.3f um" \
   $footprint [expr {100 * $utilization_target}] $die_width $die_height]
 
+# Keep the frozen outline, and report the utilization that it gives
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+  set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+  puts [format "Frozen outline %.3f x %.3f um: %.1f%% of the core area" \
+    $die_width $die_height [expr {100 * $cell_area / $core_area}]]
+}
+
 # Make the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

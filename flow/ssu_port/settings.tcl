@@ -16,6 +16,9 @@ set utilization_tolerance 0.04
 set footprint_aspect 2.49
 set die_step_x 0.432
 set die_step_y 0.54
+# The outline that the top's floorplan and the pin table were built on. It
+# holds against a new synthesis, whose area can round to another row count.
+set frozen_outline {57.456 143.100}
 set core_margin_x 0.972
 set core_margin_y 1.08
 set signal_layers M2-M5
