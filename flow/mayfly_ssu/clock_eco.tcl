@@ -40,18 +40,22 @@ set core_pin_delayed {u_port2 u_port5 u_port6}
 # inserted in front of the driver, each inserted one nearest the driver, as
 # cell and count. The first choice of counts came from arrivals estimated on
 # release-1's placement and put the stack trees 3 to 12 ps later at FF than
-# the centre of each window (clock-eco-1); the drivers and the counts here
-# take that back.
+# the centre of each window (clock-eco-1); the drivers took that back. On the
+# partition with the NAND stack clock mux and the wider scan tree windows,
+# one or two BUFx12 fewer on u_port0, u_port1, u_port3 and u_port4 and one
+# more on u_port6 move each window's FF centre towards the stack trees' arrival
+# (rate-switch-3).
 set scan_branches {
-  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
-  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
+  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
   u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
-  u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
-  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
+  u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 9}
+  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 1}
   u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 4 BUFx12_ASAP7_75t_L 8}
-  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 1}
+  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 2}
   u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 3}
 }
+# The balance stage puts up to four delay cells on a branch
 set scan_delay_cells 4
 
 set ::clock_tree_built 1
@@ -88,16 +92,16 @@ proc buffer_pin {pin cell name} {
     -buffer_name $name -net_name ${name}_net
 }
 
-# Instances whose names match a pattern, which must number exactly count
-proc named_instances {pattern count} {
+# Instances whose names match a pattern, which must number from 1 to most
+proc named_instances {pattern most} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp $pattern [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
-  if {[llength $names] != $count} {
-    error "[llength $names] instances match $pattern, not $count: $names"
+  if {[llength $names] < 1 || [llength $names] > $most} {
+    error "[llength $names] instances match $pattern, not 1 to $most: $names"
   }
   return $names
 }
@@ -124,7 +128,7 @@ foreach {copy driver_cell buffers} $scan_branches {
       buffer_pin $driver_input $cell clock_eco_${copy}_scan_[incr index]
     }
   }
-  puts "$copy: $scan_delay_cells delay cells removed, driver $driver_cell, buffers $buffers on the scan clock branch"
+  puts "$copy: [llength $delay_cells] delay cells removed, driver $driver_cell, buffers $buffers on the scan clock branch"
 }
 
 # Repair what the moved clocks broke, as the timing ECO does
