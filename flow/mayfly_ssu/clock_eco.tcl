@@ -8,7 +8,11 @@
 # against the latest, 485.7 ps at a top flop, a skew of 100.7 ps across both
 # levels over the 100 ps limit (release-1). One clock buffer in front of the
 # pin of those partitions moves their flops 18 to 21 ps later at SS, which
-# leaves the earliest arrival at the top's own flops.
+# leaves the earliest arrival at the top's own flops. On the layout with the
+# partition of the NAND stack clock mux the top's own flops took the earliest
+# arrival (367.1 ps at SS), and those buffers gave u_port2, u_port5 and
+# u_port6 the latest (up to 475.2 ps), a skew of 108.0 ps (rate-switch-3).
+# No partition takes one there.
 #
 # Scan clock: in shift the partition's stack trees take the scan clock from
 # its clk_scan pin and its core tree takes it from clk_core, behind the top's
@@ -33,7 +37,7 @@ set_dont_use $dont_use_cells
 
 # Partitions whose clk_core pin gets a clock buffer in front of it
 set core_pin_buffer BUFx16f_ASAP7_75t_L
-set core_pin_delayed {u_port2 u_port5 u_port6}
+set core_pin_delayed {}
 
 # Clock buffers on each partition's scan clock branch, in place of its delay
 # cells: partition, the branch driver's cell, and the buffers in the order
