@@ -41,13 +41,13 @@ module AO22x2_ASAP7_75t_L (
 
 endmodule
 
-module OR2x2_ASAP7_75t_L (
+module NAND2x2_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   output logic Y
 );
 
-  assign Y = A | B;
+  assign Y = !(A & B);
 
 endmodule
 
