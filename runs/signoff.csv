@@ -16,16 +16,16 @@ mayfly_ssu,timed_endpoints,65600
 mayfly_ssu,wire_length_um,916466
 ssu_port,bench_requests_per_kcycle,500
 ssu_port,bench_requests_per_kcycle_reduced,500
-ssu_port,cell_area_um2,5905.19
+ssu_port,cell_area_um2,5931.57
 ssu_port,core_area_um2,7823.86
 ssu_port,die_area_um2,8221.95
 ssu_port,excepted_endpoints,1882
 ssu_port,exceptions,51
-ssu_port,hold_slack_ns,0.012841
+ssu_port,hold_slack_ns,0.012281
 ssu_port,max_delays_ns,3.9167
 ssu_port,period_ns,1
-ssu_port,power_mw,16.0498
-ssu_port,setup_slack_ns,0.084878
-ssu_port,synth_cells,27399
+ssu_port,power_mw,15.9842
+ssu_port,setup_slack_ns,0.064024
+ssu_port,synth_cells,27178
 ssu_port,timed_endpoints,50355
-ssu_port,wire_length_um,203349
+ssu_port,wire_length_um,201885
