@@ -101,14 +101,22 @@ L-3   After a rate switch the controller may drive its readies on  serious  Both
 L-4   The top's grid (M8 and M9 straps of 1.6 um every 43.2 um,    serious  The grid is sized from the current (plan, power section),     top-route-3; sign-off ir
       M5 straps every 10.8 um) dropped 18.2% from the bump array            with a drop stage on the placed top before routing.
       where 2.0% is the limit.
-L-5   In shift the register tree and the partitions' stack trees  serious  A stage after the trees puts a clock buffer and delay cells  top-route-3; sign-off slack in scan_shift
+L-5   In shift the register tree and the partitions' stack trees   serious  A stage after the trees puts a clock buffer and delay cells  top-route-3; sign-off slack in scan_shift
       took the scan clock 309 and 180 ps before the core tree,              on those scan clock branches, and delay cells at the
       and the ports' hold against the mean arrival failed.                  register outputs that still miss.
-L-6   The scan flop swap made new instances outside the fences'  serious  The swap puts each scan flop into the group of the flop that  top-route-3; the far port's setup
+L-6   The scan flop swap made new instances outside the fences'    serious  The swap puts each scan flop into the group of the flop that top-route-3; the far port's setup
       groups, so the request bus's last dispatch stage was never            it replaces.
       fenced; after the grid change its flops sat at the strip's
       west end, 880 ps from port 7 (setup -98 ps after the ECO).
-L-7   The partition's pins were placed afresh from each netlist,   moderate The pins come from a committed table (pins.tcl), written    top-route-3; the floorplan check
+L-7   The partition's pins were placed afresh from each netlist,   moderate The pins come from a committed table (pins.tcl), written     top-route-3; the floorplan check
       so an RTL or constraint change moved 994 of 1,000 of them             from the layout that the top was built against.
       and the top's routes crowded at the partitions' edges.
+L-8   The rate mux output's full-rate low phase was 611 ps at SS   serious  The combine and the test mux are NAND gates with every side  rate-switch-3; make rate-switch-timed at SS
+      against 625 ps: the OR and the AND-OR test mux fall 14.7 ps           input high in functional use (RTL change with the failing    and FF
+      slower than they rise, and a running clk_scan moved the               run as its reason), and the timed runs step in 10 fs, so
+      AND-OR cell's delay by up to 4.8 ps.                                  that SDF rounding does not hide a 1 ps difference.
+L-9   The partition's crossings between its stack and core scan    serious  The partition's flow repairs their hold with 20 ps more in   rate-switch-3; make scan-windows and the
+      trees left flat shift hold windows of 0.8 to 28 ps at FF,             each direction (windows 36.6 to 56.2 ps).                    flat check in scan_shift at FF
+      which no count of the top's scan branch buffers could centre
+      with margin.
 ===== ============================================================ ======== ============================================================ ==============================================

@@ -35,8 +35,10 @@ top-signoff-3 mayfly_ssu sign-off       -9.4     -0.0094  met   0 (GR)          
 top-signoff-4 mayfly_ssu sign-off       +10.0    0        +9.2  0 (GR)          0       SIGNOFF OPEN       top-signoff-3.rst
 release-1     both       sign-off,      +10.0    0        +9.2  0 (GR)          0       PASS / OPEN        release-1.rst
                          hand-off
-clock-eco-1   mayfly_ssu clock ECO, GDS +10.1     0        +10.1 0 (GR)          0       flat shift -1.5 ps clock-eco-1.rst
-clock-eco-2   mayfly_ssu clock ECO, GDS +10.1     0        +13.5 0 (GR)          0       flat shift +3.5 ps clock-eco-1.rst
+clock-eco-1   mayfly_ssu clock ECO, GDS +10.1    0        +10.1 0 (GR)          0       flat shift -1.5 ps clock-eco-1.rst
+clock-eco-2   mayfly_ssu clock ECO, GDS +10.1    0        +13.5 0 (GR)          0       flat shift +3.5 ps clock-eco-1.rst
 release-2     both       sign-off,      +10.1    0        +10.0 0 (GR)          0       PASS / OPEN        release-2.rst
                          hand-off
+rate-switch-3 ssu_port   SDF simulation n/a      n/a      n/a   n/a             n/a     625 ps, none lost  rate-switch-3.rst
+top-signoff-5 both       sign-off       -0.015   0        +10.5 0 (GR)          0       PASS / FAIL        top-signoff-5.rst
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
