@@ -330,18 +330,21 @@ partitions as blocks. The top's views stand for the whole block.
 Not signed off
 --------------
 
-The partition is signed off (SIGNOFF PASS). The top's sign-off ends in
-SIGNOFF OPEN, so it is not signed off; these items were open after
-release-2, and ``signoff/pending`` keeps the current list. Flat timing and
-``clk_core`` skew across both levels, open after release-1, pass in
-release-2 (scan shift hold +3.5 ps at FF, ``clk_core`` skew 93.9 ps at SS).
+Neither the head nor release 1.1 is signed off. Release 1.1 is the layout
+handed off: its partition ends in SIGNOFF PASS and its top in SIGNOFF OPEN
+on the port buffer row, and its rate mux output's full-rate low phase is
+611 ps at SS against 625 ps. The head's layout (top-signoff-5) has a new
+stack clock mux whose phases meet 625 ps at SS and FF, and its partition
+ends in SIGNOFF PASS; ``signoff/pending`` keeps the current list.
 
 ==================================== ===================================================================
-Item                                 State after release-2
+Item                                 State on the head's layout
 ==================================== ===================================================================
 Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
                                      partitions (a ``tool:`` row), and passed by the project's own check
                                      through the partition's sign-off
-Rate mux output phases               611 ps at SS and 620 ps at FF against 625 ps, on every low phase at
-                                     full rate; no request is lost across the rate changes
+Top setup, ``func_full`` and         -0.015 ps on the path from ``u_port7``'s ``rate_busy`` output to
+``func_reduced`` at SS               the top's ``rate_busy[7]`` flop; flat timing reads +0.7 ps there
+Top sign-off order                   the top's whole run came before the partition's passing run, so its
+                                     levels and record items failed; a whole top run is still to come
 ==================================== ===================================================================
