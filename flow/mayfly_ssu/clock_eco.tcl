@@ -48,15 +48,18 @@ set core_pin_delayed {}
 # partition with the NAND stack clock mux and the wider scan tree windows,
 # one or two BUFx12 fewer on u_port0, u_port1, u_port3 and u_port4 and one
 # more on u_port6 move each window's FF centre towards the stack trees' arrival
-# (rate-switch-3).
+# (rate-switch-3). That extra BUFx12 on u_port6 had been counted with the
+# clk_core buffer in front of that copy, which was then dropped, and its FF
+# window's centre lay 15.6 ps towards the core tree, u_port2's 14.9 ps
+# (top-signoff-5): each takes one BUFx12 fewer.
 set scan_branches {
   u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
   u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
-  u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
+  u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 6}
   u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 9}
   u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 1}
   u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 4 BUFx12_ASAP7_75t_L 8}
-  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 2}
+  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 1}
   u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 3}
 }
 # The balance stage puts up to four delay cells on a branch
@@ -144,13 +147,115 @@ if {[info exists ::env(ECO_EXTRA_SDC)]} {
 }
 
 # Legalize, route the changes, fill again and write the database
-detailed_placement
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/reports/clock_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-write_db $::env(OUT_DB)
+proc route_changes {} {
+  global build signal_layers fill_cells
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $build/reports/clock_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  write_db $::env(OUT_DB)
+}
+route_changes
+
+# Routing the changes moves wires: on the layout of the NAND stack clock mux
+# the timing ECO left -0.4 ps, the routes of these changes -3.3 ps in the
+# flow's last report and -0.015 ps at sign-off, on u_port7/rate_busy
+# (top-signoff-5). Another repair of setup that sizes and buffers changes
+# wires in turn: with a margin of 5 ps here, its routes left -8.7 ps, and a
+# second round -9.6 ps, on the far ports' request bus. The last setup
+# repair therefore only swaps cells to the other threshold flavor of the
+# same footprint, on the extracted wires, which leaves every wire where it
+# is, so that its slack is the routed one.
+#
+# Slew: the routes of that first sizing repair left seven pins over the
+# limit of 320 ps, one at 362 ps at the end of a 51 um net whose driver's
+# own output slew was 112 ps, so the wire's resistance made it. repair_design
+# mends such pins from the routing estimates, and on this layout it found
+# 5,356 long wires and 271 slew faults there, added 7,393 buffers and left
+# detailed routing with 150,000 violations. Here each pin over the limit on
+# the extracted wires gets one buffer halfway between its net's driver and
+# itself, which splits the wire and cuts its share of the slew to about a
+# quarter, in up to two rounds of routes, before the threshold swaps.
+#
+# The database is written before each extraction, which drops the router's
+# patches, and the detailed route after the swaps checks every net and
+# mends them.
+set slew_buffer BUFx6f_ASAP7_75t_L
+proc routed_figures {} {
+  global platform spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  puts [format "Setup slack %.1f ps, hold slack %.1f ps, %d pins over their slew limit: %s" \
+    $setup_slack $hold_slack [llength $pins] $pins]
+  return [list $setup_slack $pins]
+}
+proc split_wire {pin cell name} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "slew repair: no single driving pin on the net of $pin"
+  }
+  lassign [pin_location [get_full_name $driver]] x0 y0
+  lassign [pin_location $pin] x1 y1
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "%s: %s at the middle of its %.1f um from %s" $pin $cell \
+    [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name $driver]]
+}
+set split_index 0
+for {set round 1} {1} {incr round} {
+  puts "After the routes of round $round:"
+  lassign [routed_figures] setup_slack slew_pins
+  if {[llength $slew_pins] == 0 || $round > 2} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach pin $slew_pins {
+    split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
+  }
+  route_changes
+}
+
+# Threshold swaps for the setup margin, on the extracted wires
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
+  -setup_margin $eco_setup_margin
+set swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "threshold swaps: a new cell $name"
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swaps
+  }
+}
+puts [format "Threshold swaps: %d cells, setup slack %.1f ps, hold slack %.1f ps" \
+  $swaps [worst_slack -max] [worst_slack -min]]
+route_changes

@@ -221,6 +221,12 @@ set hold_margin 10
 # padded 8,215 ends with 11,456 buffers, reached the repair's buffer limit
 # and left the worst end at -6.4 ps.
 set eco_hold_margin 15
+# The clock ECO's last step swaps threshold flavors on the extracted wires
+# up to this setup margin, in ps. With no such step the routes of the clock
+# ECO's changes left -0.015 ps at sign-off on one end (top-signoff-5).
+# Sign-off's extraction has read the top's worst setup 3 to 10 ps better
+# than the flow's own (top-signoff-5, this layout), so 5 ps keeps room.
+set eco_setup_margin 5
 
 # Placement
 set global_place_options {}
