@@ -41,4 +41,7 @@ release-2     both       sign-off,      +10.1    0        +10.0 0 (GR)          
                          hand-off
 rate-switch-3 ssu_port   SDF simulation n/a      n/a      n/a   n/a             n/a     625 ps, none lost  rate-switch-3.rst
 top-signoff-5 both       sign-off       -0.015   0        +10.5 0 (GR)          0       PASS / FAIL        top-signoff-5.rst
+clock-eco-3   mayfly_ssu clock ECO, GDS +15.6    0        +10.7 0 (GR)          0       2 slew faults      release-3.rst
+release-3     both       sign-off,      +15.7    0        +10.7 0 (GR)          0       PASS / OPEN        release-3.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============

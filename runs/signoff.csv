@@ -1,19 +1,19 @@
 name,figure,value
 mayfly_ssu,bench_requests_per_kcycle,500
 mayfly_ssu,bench_requests_per_kcycle_reduced,500
-mayfly_ssu,cell_area_um2,7249.39
+mayfly_ssu,cell_area_um2,7123.73
 mayfly_ssu,core_area_um2,128596
 mayfly_ssu,die_area_um2,130222
 mayfly_ssu,excepted_endpoints,18100
 mayfly_ssu,exceptions,50
-mayfly_ssu,hold_slack_ns,0.009967
+mayfly_ssu,hold_slack_ns,0.010698
 mayfly_ssu,max_delays_ns,8.9167
 mayfly_ssu,period_ns,1
-mayfly_ssu,power_mw,186.329
-mayfly_ssu,setup_slack_ns,0.010112
+mayfly_ssu,power_mw,185.508
+mayfly_ssu,setup_slack_ns,0.015706
 mayfly_ssu,synth_cells,26123
 mayfly_ssu,timed_endpoints,65600
-mayfly_ssu,wire_length_um,916466
+mayfly_ssu,wire_length_um,916280
 ssu_port,bench_requests_per_kcycle,500
 ssu_port,bench_requests_per_kcycle_reduced,500
 ssu_port,cell_area_um2,5931.57
