@@ -119,4 +119,8 @@ L-9   The partition's crossings between its stack and core scan    serious  The 
       trees left flat shift hold windows of 0.8 to 28 ps at FF,             each direction (windows 36.6 to 56.2 ps).                    flat check in scan_shift at FF
       which no count of the top's scan branch buffers could centre
       with margin.
+L-10  The routes of the top's clock ECO left setup 0.015 ps short  serious  The clock ECO times its routes again, puts one buffer        release-3; sign-off slack and electrical
+      at sign-off; a further sizing repair moved wires in turn              halfway along each net over the slew limit, and ends with
+      (-8.7 and -9.6 ps after its routes) and left pins over the            swaps to the other threshold flavor of the same footprint
+      320 ps slew limit at the ends of long resistive nets.                 up to 5 ps of setup, which move no wire.
 ===== ============================================================ ======== ============================================================ ==============================================

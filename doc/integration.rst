@@ -20,6 +20,9 @@ top-signoff-1     whole sign-off of the routed top (layout of top-route-2), with
 clocks-1          skew and insertion of every clock in each mode, timed flat on the
                   routed netlists and extracted wires of top-signoff-1 and of the
                   partition (``make clock-reports``)
+release-3         release 1.2 from a clean checkout: sign-off of both levels, the
+                  project's own checks and the hand-off views with their clock
+                  reports, on the layout handed off
 ================= ==================================================================
 
 Outline and abutment
@@ -161,14 +164,13 @@ Mode             Clock and sinks                  Pins       Insertion Skew  Ins
                                                                                                              over
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
 
-The table comes from clocks-1, on an earlier layout. On release-1,
-``clk_core`` reads 100.7 ps of skew and 485.7 ps of insertion at SS, and
-77.5 ps and 323.4 ps at FF (``make clk-core-skew``), and the worst stack tree
-48.4 ps and 283.5 ps at SS (``make stack-skew``). ``make clock-reports`` on
-release-1 gives ``clk_reg`` 25.4 ps of skew and 127.1 ps of insertion at SS,
-and ``clk_scan`` over every tree in ``scan_shift`` 288.8 ps and 832.6 ps at
-SS, 188.9 ps and 521.6 ps at FF (runs/release-1.rst). After the clock ECO, release-2 reads ``clk_core`` 93.9 ps
-and 486.7 ps at SS and 77.6 ps and 324.0 ps at FF (runs/release-2.rst).
+The table comes from clocks-1, on an earlier layout. On release-3, the
+layout handed off, the hand-off's clock reports read ``clk_core`` 88.1 ps of
+skew and 455.0 ps of insertion at SS and 73.5 ps and 295.3 ps at FF, the
+worst stack tree 60.2 ps and 292.0 ps at SS, ``clk_reg`` 19.3 ps and
+101.3 ps at SS and 11.9 ps and 59.9 ps at FF, and ``clk_scan`` over every
+tree in ``scan_shift`` 319.3 ps and 851.0 ps at SS, 217.3 ps and 546.0 ps at
+FF, the last reported but not judged (runs/release-3.rst).
 
 The eight stack trees differ by less than 1 ps, because each partition's
 stack clock pins sit right above the block's own. The stack figures run from
@@ -178,30 +180,32 @@ the rate and test muxes.
 Stack budgets count from the stack clock's edge at the block pin, so you
 need not balance the stack clocks against anything inside. Fabric and
 register budgets count from the mean arrival at the top's own registers,
-about 407 ps at SS and 256 ps at FF for ``clk_core``, and 92 ps and 54 ps for
-``clk_reg`` (clocks-1). Deliver ``clk_core`` to the column router's
+about 402 ps at SS and 247 ps at FF for ``clk_core``, and 92 ps and 54 ps for
+``clk_reg`` (release-3). Deliver ``clk_core`` to the column router's
 flops about that much later than to the ``clk_core`` pin, and ``clk_reg``
 likewise, or take the difference from the budgets below.
 
-In ``scan_shift`` every tree runs on ``clk_scan``:
+In ``scan_shift`` every tree runs on ``clk_scan`` (release-3, hand-off
+clock report):
 
 =========================== ============ ============= ============= ============= ============= ============= =============
 Tree                        Pins         SS earliest   SS mean       SS latest     FF earliest   FF mean       FF latest
 =========================== ============ ============= ============= ============= ============= ============= =============
-Top core logic              7,406        598.8         664.1         722.3         384.8         431.1         472.8
-Register block              191          328.0         354.9         381.6         214.4         231.9         249.5
-SRAMs                       4            614.5         662.7         717.7         399.1         429.8         464.3
-Core side of a partition    6,846 each   612.7 - 637.3 664.4 - 690.9 716.0 - 744.6 402.2 - 428.2 436.9 - 465.0 472.6 - 502.9
-Stack side of a partition   1,314 each   441.1 - 449.5 477.9 - 487.3 515.2 - 525.6 289.9 - 300.6 315.2 - 327.3 340.4 - 353.9
+Top core logic              7,406        619.0         671.5         728.8         392.9         429.7         474.4
+Register block              191          531.7         576.3         620.9         328.8         355.4         381.9
+SRAMs                       4            619.6         665.6         712.8         394.4         422.9         452.4
+Core side of a partition    6,846 each   620.7 - 638.3 671.6 - 690.2 722.4 - 742.0 399.6 - 419.2 433.9 - 455.1 467.3 - 490.1
+Stack side of a partition   1,314 each   684.0 - 730.2 740.8 - 790.0 798.8 - 851.0 437.9 - 466.3 475.4 - 505.7 513.7 - 546.0
 =========================== ============ ============= ============= ============= ============= ============= =============
 
 A range gives the lowest and highest figure of the eight partitions.
 
-The register tree gets ``clk_scan`` about 309 ps (SS) and 199 ps (FF)
-earlier than the top's core tree, mean to mean, and the partitions' stack
-trees about 180 ps (SS) and 110 ps (FF) earlier. Shift-mode hold at the
-outputs fails for that reason (see Not signed off). The balance of the scan
-clock is being mended in the layout, and these figures will change with it.
+The register tree gets ``clk_scan`` about 95 ps (SS) and 74 ps (FF) earlier
+than the top's core tree, mean to mean, and the partitions' stack trees
+46 to 118 ps later, each stack tree placed by the scan clock branch in
+front of its partition so that the crossings between that partition's two
+trees keep hold at both corners. Shift setup and hold pass at the top's
+sign-off and in flat timing of both levels (release-3).
 
 Resets
 ------
@@ -305,10 +309,10 @@ Views
 and the per-mode clock skew and insertion reports into
 ``build/handoff/mayfly_ssu/clock_reports`` (run ``make signoff`` first: the
 reports are timed flat on the sign-off folders, which must have signed off
-the layout handed off). On release-2 they give ``clk_core`` 93.9 ps of skew
-and 486.7 ps of insertion at SS (77.6 ps and 324.0 ps at FF), ``clk_reg``
-25.4 ps and 127.2 ps at SS, and ``clk_scan`` over every tree in
-``scan_shift`` 323.5 ps and 867.6 ps at SS (runs/release-2.rst).
+the layout handed off). On release-3 they give ``clk_core`` 88.1 ps of skew
+and 455.0 ps of insertion at SS (73.5 ps and 295.3 ps at FF), ``clk_reg``
+19.3 ps and 101.3 ps at SS, and ``clk_scan`` over every tree in
+``scan_shift`` 319.3 ps and 851.0 ps at SS (runs/release-3.rst).
 Corners are slow, typical and fast, and modes are ``func_full``,
 ``func_reduced`` and ``scan_shift``.
 
@@ -330,21 +334,15 @@ partitions as blocks. The top's views stand for the whole block.
 Not signed off
 --------------
 
-Neither the head nor release 1.1 is signed off. Release 1.1 is the layout
-handed off: its partition ends in SIGNOFF PASS and its top in SIGNOFF OPEN
-on the port buffer row, and its rate mux output's full-rate low phase is
-611 ps at SS against 625 ps. The head's layout (top-signoff-5) has a new
-stack clock mux whose phases meet 625 ps at SS and FF, and its partition
-ends in SIGNOFF PASS; ``signoff/pending`` keeps the current list.
+Release 1.2 (release-3) is the layout handed off. Its partition ends in
+SIGNOFF PASS, and its top in SIGNOFF OPEN on one item; every other item of
+the top's sign-off passes, and so does every check of the project's own.
+``signoff/pending`` keeps the list.
 
 ==================================== ===================================================================
-Item                                 State on the head's layout
+Item                                 State in release 1.2
 ==================================== ===================================================================
 Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
                                      partitions (a ``tool:`` row), and passed by the project's own check
-                                     through the partition's sign-off
-Top setup, ``func_full`` and         -0.015 ps on the path from ``u_port7``'s ``rate_busy`` output to
-``func_reduced`` at SS               the top's ``rate_busy[7]`` flop; flat timing reads +0.7 ps there
-Top sign-off order                   the top's whole run came before the partition's passing run, so its
-                                     levels and record items failed; a whole top run is still to come
+                                     through the partition's sign-off of the same layout
 ==================================== ===================================================================
