@@ -54,20 +54,8 @@ if {$extra_sdc ne ""} {
 
 # Legalize the repair's cells, route the changes, fill again and write the
 # database
-proc route_changes {} {
-  global build signal_layers fill_cells
-  detailed_placement
-  global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  check_supplies
-  write_db $::env(OUT_DB)
-}
-route_changes
+source $::env(FLOW_DIR)/route_changes.tcl
+route_changes $build/reports/eco_drc.rpt
 
 # Routing the changes moves wires. A level that sets ECO_SECOND_SETUP times
 # them again and, where setup fell short of its margin, repairs it once
@@ -87,5 +75,5 @@ if {$setup_slack < $setup_margin} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  route_changes
+  route_changes $build/reports/eco_drc.rpt
 }

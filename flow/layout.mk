@@ -89,7 +89,7 @@ $(LAYOUT)/$(1)/9_detail_route.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.t
 $(LAYOUT)/$(1)/10_fill.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/fill.tcl $(LAYOUT)/$(1)/9_detail_route.odb $(2))
 	$$(call run_stage,$(1),flow/fill.tcl,$(LAYOUT)/$(1)/9_detail_route.odb)
 
-$(LAYOUT)/$(1)/11_eco.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/eco.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/10_fill.odb $(2))
+$(LAYOUT)/$(1)/11_eco.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/eco.tcl flow/route_changes.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/10_fill.odb $(2))
 	$$(call run_stage,$(1),flow/eco.tcl,$(LAYOUT)/$(1)/10_fill.odb,$(TIMING_CORNERS) $$(ECO_ENV_$(1)))
 
 # The final stage writes final.def and final.v beside final.odb
@@ -120,7 +120,7 @@ $(LAYOUT)/mayfly_ssu/11_eco.odb: $(call sums,constraints/mayfly_ssu/eco_shift.sd
 # clock buffers in place of the scan clock branches' delay cells
 # (flow/mayfly_ssu/clock_eco.tcl says why)
 ECO_LAST_mayfly_ssu := 12_clock_eco
-$(LAYOUT)/mayfly_ssu/12_clock_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/clock_eco.tcl $(SDC_mayfly_ssu) constraints/mayfly_ssu/eco_shift.sdc $(LAYOUT)/mayfly_ssu/11_eco.odb $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib)
+$(LAYOUT)/mayfly_ssu/12_clock_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/clock_eco.tcl flow/route_changes.tcl $(SDC_mayfly_ssu) constraints/mayfly_ssu/eco_shift.sdc $(LAYOUT)/mayfly_ssu/11_eco.odb $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib)
 	$(call run_stage,mayfly_ssu,flow/mayfly_ssu/clock_eco.tcl,$(LAYOUT)/mayfly_ssu/11_eco.odb,$(TIMING_CORNERS) $(ECO_ENV_mayfly_ssu))
 
 # The top's scan clock branches get their delay after the trees are built,

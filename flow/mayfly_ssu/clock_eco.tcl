@@ -147,20 +147,8 @@ if {[info exists ::env(ECO_EXTRA_SDC)]} {
 }
 
 # Legalize, route the changes, fill again and write the database
-proc route_changes {} {
-  global build signal_layers fill_cells
-  detailed_placement
-  global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $build/reports/clock_eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  check_supplies
-  write_db $::env(OUT_DB)
-}
-route_changes
+source $::env(FLOW_DIR)/route_changes.tcl
+route_changes $build/reports/clock_eco_drc.rpt
 
 # Routing the changes moves wires: on the layout of the NAND stack clock mux
 # the timing ECO left -0.4 ps, the routes of these changes -3.3 ps in the
@@ -234,7 +222,7 @@ for {set round 1} {1} {incr round} {
   foreach pin $slew_pins {
     split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
   }
-  route_changes
+  route_changes $build/reports/clock_eco_drc.rpt
 }
 
 # Threshold swaps for the setup margin, on the extracted wires
@@ -258,4 +246,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Threshold swaps: %d cells, setup slack %.1f ps, hold slack %.1f ps" \
   $swaps [worst_slack -max] [worst_slack -min]]
-route_changes
+route_changes $build/reports/clock_eco_drc.rpt
