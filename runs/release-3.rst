@@ -166,3 +166,9 @@ The top's manifest begins::
 ``runs/signoff.csv`` was then written from the two sign-off reports of this
 run (``scripts/record_figures.py``); ``doc/layout.png`` is this run's
 ``make layout-pictures``.
+
+After this run the routed ECO stages' shared route step moved into one
+file (``flow/route_changes.tcl``, commit ``8e548de``). Both levels rebuilt
+in the work tree from that commit gave final DEFs equal to this run's byte
+for byte, and GDS files of the same layout by KLayout's ``LayoutDiff``; only
+their timestamps differ. No sign-off was run on that rebuild.
