@@ -172,3 +172,8 @@ file (``flow/route_changes.tcl``, commit ``8e548de``). Both levels rebuilt
 in the work tree from that commit gave final DEFs equal to this run's byte
 for byte, and GDS files of the same layout by KLayout's ``LayoutDiff``; only
 their timestamps differ. No sign-off was run on that rebuild.
+
+``make check-floorplan`` in the release's clone, after the hand-off, passed
+at both levels (0 failed each): utilization after placement 62.5% for the
+partition against 60% and 48.5% for the top against 52%, each within its
+4 points.
