@@ -257,12 +257,12 @@ Registers
 =========== ================ ====== ===========================================================
 Offset      Name             Access Fields
 =========== ================ ====== ===========================================================
-``0x0000``  ``ID``           RO     ``0x4D53_0001``
+``0x0000``  ``ID``           RO     ``0x4D53_0002`` (revision 2; ``0x4D53_0001`` in revision 1)
 ``0x0004``  ``RATE_SEL``     RW     [7:0] requested rate of port N (1 reduced)
 ``0x0008``  ``RATE_STATUS``  RO     [7:0] rate that port N runs at; [15:8] change in progress on port N
 ``0x0010``  ``RETIRE``       RW     write [2:0] stack and [31] start; read [2:0] the stack last started
 ``0x0014``  ``RETIRED``      RO     [7:0] retired stacks
-``0x0018``  ``WALK_STATUS``  RO     [0] busy; [1] last retire command refused; [2] fabric open; [27:16] current group
+``0x0018``  ``WALK_STATUS``  RO     [0] busy; [1] last retire command refused; [2] fabric open; [4:3] refusal reason; [27:16] current group
 ``0x001C``  ``WALK_MOVED``   RO     [12:0] groups moved by the current or last walk
 =========== ================ ====== ===========================================================
 
@@ -287,6 +287,23 @@ has no effect. ``RETIRE`` reads the stack of the pending or last command, and
 and ``0xFFF`` once a walk has ended. ``WALK_STATUS[2]`` is low during
 ``rst_core_n`` and the table fill. ``WALK_MOVED`` belongs to the walk's progress
 and is reloaded with it after ``rst_reg_n``.
+
+``WALK_STATUS[4:3]`` gives the reason for the last refusal:
+
+====== =====================================================
+Code   Reason
+====== =====================================================
+0      no refusal since reset, or the last command was accepted
+1      a walk was busy
+2      the stack was already retired
+3      the stack is the last one that is not retired
+====== =====================================================
+
+Where more than one reason holds, the field gives the lowest code. The field
+is written together with ``WALK_STATUS[1]``, by every write to ``RETIRE`` with
+bit 31 set, and both read 0 after ``rst_reg_n``. ``rst_core_n`` and
+``rst_stk_n_N`` leave both unchanged. Revision 1 of the block (release 1.2,
+``ID`` ``0x4D53_0001``) has no reason field, and its bits 4:3 read 0.
 
 Operation
 ---------
@@ -406,6 +423,8 @@ effects.
    ``reg_ack`` is low. The registers reload the rate of every port, the retired
    mask, the retiring stack and the walk's progress from the core domain and
    the ports, so no port changes rate and no retirement is lost.
+   ``WALK_STATUS[1]`` and the refusal reason in ``WALK_STATUS[4:3]`` read 0
+   until the next refusal.
 
 While ``rst_core_n`` is held, register accesses are still acknowledged within
 16 ``clk_reg`` cycles, and the walk registers read the last state that the
