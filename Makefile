@@ -20,6 +20,7 @@ NETLIST_mayfly_ssu ?= $(SYNTH_DIR)/mayfly_ssu/synth.v
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/handoff.mk
+include flow/eco.mk
 else
 layout-port layout-top views:
 	@echo "flow/layout.mk is missing, so $@ can't run" >&2; exit 1

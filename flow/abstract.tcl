@@ -18,5 +18,5 @@ if {[info exists ::env(OUT_LIB)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/reports/abstract_$corner.spef
   read_spef $build/reports/abstract_$corner.spef
-  write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUT_LIB)
+  write_timing_model -library_name ${level}_$corner -cell_name [[ord::get_db_block] getName] $::env(OUT_LIB)
 }

@@ -132,12 +132,12 @@ $(LAYOUT)/mayfly_ssu/7_scan_balance.odb: $(call sums,flow/kit.tcl flow/mayfly_ss
 # Static drop of the top's grid at the bump array, before the top is routed.
 # The sign-off configuration must feed the grid at the same points.
 TOP_DROP := $(LAYOUT)/mayfly_ssu/reports/power_drop.txt
-$(TOP_DROP): $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/power_drop.tcl $(LAYOUT)/mayfly_ssu/6_detail_place.odb signoff/mayfly_ssu.toml)
+$(TOP_DROP): $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/power_drop.tcl $(LAYOUT)/mayfly_ssu/6_detail_place.odb signoff/mayfly_ssu.common.toml)
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call run_stage,mayfly_ssu,flow/mayfly_ssu/power_drop.tcl,$(LAYOUT)/mayfly_ssu/6_detail_place.odb)
-	@grep '^power.sources' signoff/mayfly_ssu.toml | diff - $(LAYOUT)/mayfly_ssu/reports/bump_sources.toml \
-	  || { echo "signoff/mayfly_ssu.toml feeds the grid at other points than the bump array"; rm -f $@; exit 1; }
+	@grep '^power.sources' signoff/mayfly_ssu.common.toml | diff - $(LAYOUT)/mayfly_ssu/reports/bump_sources.toml \
+	  || { echo "signoff/mayfly_ssu.common.toml feeds the grid at other points than the bump array"; rm -f $@; exit 1; }
 	@cat $@
 
 .PHONY: power-drop-top
