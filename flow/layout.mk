@@ -197,3 +197,22 @@ $(LAYOUT)/%/routed.png: $(LAYOUT)/%/final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT)/$*/final.def PICTURE=$@ SHOW_WIRES=1 \
 	  BLOCK_LEFS="$(if $(filter mayfly_ssu,$*),$(PORT_VIEWS)/ssu_port.lef)" \
 	  openroad -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
+
+# README pictures of the routed top, by unit and with the power grid, from
+# the layout folder of the run that PICTURE_LAYOUT names
+PICTURE_LAYOUT ?= $(LAYOUT)
+PICTURE_DEF = $(PICTURE_LAYOUT)/mayfly_ssu/final.def
+PICTURE_PORT_LEF = $(PICTURE_LAYOUT)/ssu_port/abstract/ssu_port.lef
+KLAYOUT ?= klayout
+
+.PHONY: readme-pictures
+readme-pictures: doc/layout.png doc/layout_grid.png
+
+doc/layout.png: $(PICTURE_DEF) $(PICTURE_PORT_LEF) scripts/layout_units.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r scripts/layout_units.py \
+	  -rd def_file=$(PICTURE_DEF) -rd out=$@ \
+	  -rd lef_files="$(KIT_LEFS) $(foreach sram,$(SRAM_MACROS),$(KIT_DIR)/lef/$(sram).lef) $(PICTURE_PORT_LEF)"
+
+doc/layout_grid.png: $(PICTURE_DEF) $(PICTURE_PORT_LEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=$@ SHOW_WIRES=1 BLOCK_LEFS=$(PICTURE_PORT_LEF) \
+	  openroad -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl

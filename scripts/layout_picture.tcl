@@ -1,5 +1,10 @@
 # Layout picture of a placed DEF
 
+# doc/layout_grid.png is drawn by this script, with SHOW_WIRES=1, from the
+# final DEF of run release-3, with `make readme-pictures PICTURE_LAYOUT=DIR`,
+# where DIR is that run's layout folder. A missing DEF stops read_def with
+# ORD-0003 and exit 1 (seen once with a wrong DEF path).
+
 # Read the kit's views, those of the SRAMs and blocks in use, and the DEF
 set lef_folder $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_folder/asap7_tech_1x_201209.lef
