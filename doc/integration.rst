@@ -9,21 +9,11 @@ gives what you need to place, power, clock, constrain and test the block.
 Ports and their protocols are specified in the Mayfly-SSU interface, and the
 sizes and margins are derived in the Mayfly-SSU design plan.
 
-Every figure names the run that produced it:
-
-================= ==================================================================
-Run               Content
-================= ==================================================================
-routing-1         layout and sign-off of the partition
-top-signoff-1     whole sign-off of the routed top (layout of top-route-2), with the
-                  project's own checks of both levels
-clocks-1          skew and insertion of every clock in each mode, timed flat on the
-                  routed netlists and extracted wires of top-signoff-1 and of the
-                  partition (``make clock-reports``)
-release-3         release 1.2 from a clean checkout: sign-off of both levels, the
-                  project's own checks and the hand-off views with their clock
-                  reports, on the layout handed off
-================= ==================================================================
+Every figure in this guide comes from run release-3, release 1.2 built from
+a clean checkout: the sign-off of both levels, the project's own checks, and
+the hand-off views with their clock reports, all on the layout handed off.
+The power split by class is power-hold-1, which reads release-3's sign-off
+files.
 
 Outline and abutment
 --------------------
@@ -31,7 +21,7 @@ Outline and abutment
 The block is an L inside a bounding box of 488.160 x 266.760 um. The notch
 at the northeast, 418.176 x 103.680 um, is left for the column router, which
 abuts the block along the notch's west and south edges. The outline's
-corners, from the southwest corner of the box (top-signoff-1):
+corners, from the southwest corner of the box (release-3):
 
 ================= ===================== ==========================================
 Corner            Position (um)         Note
@@ -47,9 +37,9 @@ Northwest         (0, 266.760)
 The south leg, 488.160 x 163.080 um, holds the eight partitions from west to
 east in stack order, each 57.456 x 143.100 um, under a strip of the top's
 logic. The northwest leg, 69.984 x 103.680 um, holds the SRAMs and the
-fabric-side logic. The block routes signals on M1 to M7 and its power grid
-on M8 and M9 over the whole outline, so keep your own wires out of the
-outline on every layer.
+fabric-side logic. The block routes signals on M2 to M7 and its power grid
+on M8 and M9 over the whole outline (release-3), so keep your own wires out
+of the outline on every layer.
 
 Each pin on a notch edge sits on a track of its layer and stands 0.096 um
 back from the edge, because the router takes the notch for an obstruction.
@@ -58,7 +48,7 @@ Reach the pin from the column router across that gap on the pin's own layer.
 Pins
 ----
 
-Pin positions are those of the top-signoff-1 layout.
+Pin positions are those of the release-3 layout.
 
 =================== ============================================ ======== ============================================
 Edge                Pins                                         Layers   Position
@@ -86,13 +76,15 @@ Power
 
 The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Feed each
 rail on M9 from points about 50 um apart, as under a bump array. The block
-draws 190.9 mW in the sign-off power check at 0.7 V (top-signoff-1), which
-is 273 mA on each rail.
+draws 185.51 mW in the sign-off power check at 0.7 V (release-3), which is
+265 mA on each rail. Of this, the eight partitions draw 127.87 mW, the four
+SRAMs 24.48 mW and the top's own cells 33.15 mW, of which its clock network
+takes 4.73 mW (power-hold-1).
 
 The static drop limit is 3% of the supply (21 mV) on each rail. It is shared
 as 1.0% inside a partition and 2.0% in the top's grid, because the two drops
-add. Each partition's own drop is 0.27% on ``VDD`` and 0.26% on ``VSS``
-(routing-1).
+add. Each partition's own drop is 0.18% on ``VDD`` and 0.22% on ``VSS``
+(release-3).
 
 Each rail's bumps stand 50 um apart in x and y, the two rails 25 um apart
 in y, starting at x = 10 um and y = 8 um (``VDD``) or 33 um (``VSS``). Each
@@ -100,17 +92,18 @@ bump's pad is 16 um wide and ties the M9 straps of its rail under it; the
 sign-off configuration lists the feed points, which the top's drop stage
 writes and checks. The grid's sizes are derived in the plan's power section.
 
-================================================= ================ ================
-Top grid                                          ``VDD``          ``VSS``
-================================================= ================ ================
+================================================= ================ =================
+Top grid (release-3)                              ``VDD``          ``VSS``
+================================================= ================ =================
 Bumps, feed points on M9                          36, 102          34, 91
 M8 and M9 straps, width and pitch                 1.6 um, 5.4 um   1.6 um, 5.4 um
 M6 and M7 straps over each partition              0.288 um, 2.7 um and 5.4 um
 Worst static drop in the top's grid (limit 2.0%)  1.65%            1.69%
-Place of the worst drop                           u_port2's middle register file
-Both levels added (limit 3.0%)                    1.91%            1.92%
-Run                                               top-signoff-4    top-signoff-4
-================================================= ================ ================
+Place of the worst drop                           ``u_port2``,     header SRAM of
+                                                  middle row       ``u_hold_buffer``
+                                                  (153.3, 73.7 um) (45.2, 223.3 um)
+Both levels added (limit 3.0%)                    1.83%            1.91%
+================================================= ================ =================
 
 The sign-off feeds each partition's current into its M5 supply straps at the
 partition's middle row; the top's M6 and M7 straps over the partitions are
@@ -143,34 +136,26 @@ the block's clock pin, with the 5% late derate. Skew is that less the
 earliest arrival with the 5% early derate, over every sink of the tree. Mean
 is the average, over the sinks, of the arrival midway between early and
 late. All figures are in ps at the slow (SS) and fast (FF) corners, from
-clocks-1.
+the hand-off's clock reports of release-3, timed flat on both routed levels
+with their extracted wires.
 
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
 Mode             Clock and sinks                  Pins       Insertion Skew  Insertion Skew  Limits:         Result
                                                              SS        SS    FF        FF    skew, insertion
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
-``func_full``    ``clk_core`` over the top, the   62,178     470.8     112.2 316.3     95.2  100, 600        skew over
-                 SRAMs and the core side of                                                                  at SS
+``func_full``    ``clk_core`` over the top, the   62,178     455.0     88.1  295.3     73.5  100, 600        pass
+                 SRAMs and the core side of
                  every partition
-``func_full``    ``clk_stk_full_N``, stack tree   1,314 each 278.8     46.5  169.5     30.9  80, 350         pass
+``func_full``    ``clk_stk_full_N``, stack tree   1,314 each 285.6     60.2  173.0     37.1  80, 350         pass
                  of port N, worst of the eight
-``func_full``    ``clk_reg``, register block      191        101.7     19.4  60.2      11.9  none            reported
-``func_reduced`` ``clk_core``                     62,178     470.8     112.2 316.3     95.2  100, 600        skew over
-                                                                                                             at SS
-``func_reduced`` ``clk_stk_red_N``, worst of      1,314 each 281.3     47.5  170.8     31.6  80, 350         pass
+``func_full``    ``clk_reg``, register block      191        101.3     19.3  59.9      11.9  none            reported
+``func_reduced`` ``clk_core``                     62,178     455.0     88.1  295.3     73.5  100, 600        pass
+``func_reduced`` ``clk_stk_red_N``, worst of      1,314 each 292.0     59.5  176.5     36.4  80, 350         pass
                  the eight
-``func_reduced`` ``clk_reg``                      191        101.7     19.4  60.2      11.9  none            reported
-``scan_shift``   ``clk_scan``, every tree         72,881     744.6     416.6 502.9     288.4 100             reported,
+``func_reduced`` ``clk_reg``                      191        101.3     19.3  59.9      11.9  none            reported
+``scan_shift``   ``clk_scan``, every tree         72,881     851.0     319.3 546.0     217.3 100             reported,
                                                                                                              over
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
-
-The table comes from clocks-1, on an earlier layout. On release-3, the
-layout handed off, the hand-off's clock reports read ``clk_core`` 88.1 ps of
-skew and 455.0 ps of insertion at SS and 73.5 ps and 295.3 ps at FF, the
-worst stack tree 60.2 ps and 292.0 ps at SS, ``clk_reg`` 19.3 ps and
-101.3 ps at SS and 11.9 ps and 59.9 ps at FF, and ``clk_scan`` over every
-tree in ``scan_shift`` 319.3 ps and 851.0 ps at SS, 217.3 ps and 546.0 ps at
-FF, the last reported but not judged (runs/release-3.rst).
 
 The eight stack trees differ by less than 1 ps, because each partition's
 stack clock pins sit right above the block's own. The stack figures run from
@@ -220,7 +205,7 @@ instant it is asserted.
 Reset               Domain              Release                                           Hold it low for at least
 =================== =================== ================================================= ================================
 ``rst_core_n``      ``clk_core``        second ``clk_core`` edge, and ``fab_req_ready``    16 ``clk_core`` cycles
-                                        rises after the table fill, about 290 cycles
+                                        rises after the table fill, 285 to 289 cycles
                                         later with ``clk_reg`` at 5 ns
 ``rst_stk_n_N``     stack side of       second edge of the stack clock that runs, which   16 ``clk_core`` cycles and 4
                     port N              the core side sees about 3 core cycles later      edges of the running stack
@@ -228,6 +213,10 @@ Reset               Domain              Release                                 
                                                                                           of port N running
 ``rst_reg_n``       ``clk_reg``         second ``clk_reg`` edge                           16 ``clk_core`` cycles
 =================== =================== ================================================= ================================
+
+The fill time is that of release-3's sign-off bench, eight resets in its
+runs. The other release times and the hold times are those of the Mayfly-SSU
+interface, section Resets; release-3 did not measure them.
 
 At power-on, assert ``rst_core_n`` and ``rst_reg_n`` together. The slice then
 starts with no stack retired. After ``rst_stk_n_N`` port N runs at full rate.
@@ -237,8 +226,8 @@ interface, section Resets.
 Inside the block each raw reset reaches its loads within one period of the
 fastest clock that it reaches: 1,000 ps for ``rst_core_n`` and ``rst_stk_n_N``,
 5,000 ps for ``rst_reg_n``, and one stack period from ``rst_stk_n_N`` to the
-stack outputs that it gates. These bounds are met inside and ask nothing of
-you.
+stack outputs that it gates. These bounds are met in release-3's sign-off
+at every corner and ask nothing of you.
 
 Port budgets
 ------------
@@ -247,9 +236,10 @@ The budgets below are the time that your side may take, outside the block,
 within one period of the named clock. For an input it runs from the
 reference edge to the block pin, and for an output from the block pin to the
 setup of your capturing flop. Every input may change right at the reference
-edge, and every output holds until after it (minimum delays of 0). The block
-is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, setup
-uncertainty of 3% of the period and hold uncertainty of 10 ps.
+edge, and every output holds until after it (minimum delays of 0). Release-3
+was signed off with these budgets at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, setup uncertainty of 3% of the period and hold uncertainty of
+10 ps.
 
 =============== ========================== ============================== ============================== ========================
 Interface       Pins                       ``func_full``                  ``func_reduced``               ``scan_shift``
@@ -296,10 +286,10 @@ Chain (``scan_in``/``scan_out``)  Logic                   Tree            Flops 
 ``20``                            register block          ``clk_reg``     147              yes
 ================================= ======================= =============== ================ =================
 
-Chain lengths are those of the layout's scan stitch reports of both levels
-(top-signoff-1 layout and routing-1). A full load takes 6,830 ``clk_scan``
-cycles, 68.3 us at 10 ns. The shift simulation of the routed top passed on
-all 21 chains with 7,342 shift cycles (top-signoff-1).
+Chain lengths are those of the scan stitch reports of both levels
+(release-3). A full load takes 6,830 ``clk_scan`` cycles, 68.3 us at 10 ns.
+The shift simulation of the routed top passed on all 21 chains with 7,342
+shift cycles (release-3).
 
 Views
 -----
@@ -309,10 +299,8 @@ Views
 and the per-mode clock skew and insertion reports into
 ``build/handoff/mayfly_ssu/clock_reports`` (run ``make signoff`` first: the
 reports are timed flat on the sign-off folders, which must have signed off
-the layout handed off). On release-3 they give ``clk_core`` 88.1 ps of skew
-and 455.0 ps of insertion at SS (73.5 ps and 295.3 ps at FF), ``clk_reg``
-19.3 ps and 101.3 ps at SS, and ``clk_scan`` over every tree in
-``scan_shift`` 319.3 ps and 851.0 ps at SS (runs/release-3.rst).
+the layout handed off). The Clocks section gives their figures for
+release-3.
 Corners are slow, typical and fast, and modes are ``func_full``,
 ``func_reduced`` and ``scan_shift``.
 
