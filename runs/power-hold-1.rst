@@ -23,7 +23,9 @@ What was run, from the work tree on commit ``fec6f46``:
   database, typical SPEF, port loads and activity) read again into OpenROAD
   with ``report_power``.
 - ``scripts/hold_chains.py`` on the clock tree stage DEF and the final DEF
-  of each level.
+  of each level, and on a DEF of the partition's fill stage, written from
+  its database for the purpose, to part the routed ECO's buffers from the
+  rest.
 - Reads of the sign-off timing tables (``timing/MODE/CORNER/sta.tsv``),
   ``report.json``, the stage logs and the constraints.
 
@@ -152,8 +154,9 @@ Routed ECO (final)          27,072  993          1,443         368           8,8
 
 Of the 790.7 um2 (9.6 points) that routing adds, hold buffers take
 715.0 um2 (8.7 points): 4,046 at the clock tree stage (36 before its setup
-repair and 4,010 for 1,312 endpoints after it), 568 more at global route
-and 4,273 for 3,875 endpoints in the routed ECO, which repairs to 15 ps.
+repair and 4,010 for 1,312 endpoints after it), a net 568 more at global
+route and 4,273 for 3,875 endpoints in the routed ECO, which repairs to
+15 ps.
 The clock tree adds 366 buffers and the two stack source buffers,
 74.7 um2 (0.9 points). Repair buffers fall by 101 (-4.2 um2) and resizing
 moves logic and port buffers by +5.2 um2 in all. Detailed routing and fill
@@ -161,7 +164,8 @@ change no cell.
 
 The top grows from 48.5% to 53.2% the same way: 10,943 hold buffers
 (872.7 um2), 532 clock cells (99.4 um2, scan clock branches included), 98
-delay cells at the register port outputs (10.0 um2) and +14.3 um2 of repair.
+delay cells at the register port outputs (10.0 um2) and +14.3 um2 of
+repair, while its logic loses 10.0 um2.
 
 Power at the sign-off workload
 ------------------------------
@@ -221,7 +225,7 @@ Class                                   Clock tree stage:     Final: chains,
                                         chains, buffers, pins buffers, pins
 ======================================= ===================== =====================
 Stack inputs to stack registers         137, 1,715, 137       137, 2,157, 137
-Core-side logic to stack registers      193, 1,045, 193       193, 1,038, 193
+Stack registers from core and stack     193, 1,045, 193       193, 1,038, 193
 Scan-in pins, core tree                 511, 511, 511         3,763, 3,776, 3,763
 Scan-in pins, stack tree                95, 95, 95            1,045, 1,045, 1,045
 Core inputs to core registers           288, 468, 288         324, 614, 324
@@ -235,13 +239,16 @@ All                                     1,260, 4,046, 1,355   5,533, 8,887, 5,62
 
 The clock tree stage spends most of its buffers on the stack side: inputs
 whose budgets count from the stack clock at the pin, so the data must wait
-out the stack tree's insertion (about 13 buffers a pin), and core-side
-FIFO words and flags read into stack registers, which the layout
-constraints time for hold only in shift, between ``clk_scan_core`` and
-``clk_scan``, with 30 ps of uncertainty. The Gray pointer synchronizers
-take 96 buffers for the same reason, though their functional hold is false.
-The routed ECO adds almost all of its 4,273 buffers at scan-in pins, one per
-pin, where a flop's output runs straight to the next flop's scan input.
+out the stack tree's insertion (about 13 buffers a pin), and stack
+registers behind core-side FIFO words and flags. The layout constraints
+check hold on that crossing only in shift, between ``clk_scan_core`` and
+``clk_scan`` with 30 ps of uncertainty, so these buffers most likely serve
+shift. The Gray pointer synchronizers from the core side take 96 buffers,
+though their functional hold is false, which points the same way.
+The routed ECO adds 4,123 of its 4,273 buffers at scan-in pins (3,187 on
+the core tree and 936 on the stack tree), one per pin, where a flop's output
+runs straight to the next flop's scan input. The rest go to core inputs
+(118), pointer synchronizers (12) and other synchronizers (20).
 
 Top, clock tree stage (3,857 buffers) and final (10,943 buffers):
 
