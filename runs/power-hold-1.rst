@@ -13,9 +13,9 @@ What was run, from the work tree on commit ``fec6f46``:
 
 - ``scripts/stage_cells.tcl`` on each stage database of both levels
   (``layout/LEVEL/*.odb`` of release-3), one session per database in the
-  place-and-route tool. OpenROAD 26Q2 refuses these databases
-  (``incompatible database schema revision 0.139 > 0.129``), so its own
-  ``read_db`` could not be used.
+  place-and-route tool. OpenROAD itself refused the clock tree stage's
+  database (``incompatible database schema revision 0.139 > 0.129``), so
+  its own ``read_db`` could not be used.
 - ``scripts/check_floorplan.py`` on each level's final DEF, for the
   utilization by the floorplan check's own formula.
 - ``scripts/power_split.py`` on the sign-off's ``power/instances.tsv`` of
@@ -132,9 +132,9 @@ Level          Placed    Routed   Cell area, routed
 
 Run on the final DEF, the check reports the partition as ``FAIL
 utilization 72.1% against 60% (within 4 points)``, because its limit is
-meant for placement, and passes the top. The
-sign-off's own ``utilisation_pct`` (76.4% for the partition) divides by the
-core area instead.
+meant for placement, and passes the top. The sign-off's own
+``utilisation_pct`` (76.4% for the partition) divides by the core area
+instead.
 
 The partition's growth, stage by stage (cells and um2, each class named by
 the flow's instance names):
@@ -156,8 +156,7 @@ Of the 790.7 um2 (9.6 points) that routing adds, hold buffers take
 715.0 um2 (8.7 points): 4,046 at the clock tree stage (36 before its setup
 repair and 4,010 for 1,312 endpoints after it), a net 568 more at global
 route and 4,273 for 3,875 endpoints in the routed ECO, which repairs to
-15 ps.
-The clock tree adds 366 buffers and the two stack source buffers,
+15 ps. The clock tree adds 366 buffers and the two stack source buffers,
 74.7 um2 (0.9 points). Repair buffers fall by 101 (-4.2 um2) and resizing
 moves logic and port buffers by +5.2 um2 in all. Detailed routing and fill
 change no cell.
@@ -195,8 +194,8 @@ The top's sign-off total, 185.51 mW, is its own 47.135 mW, eight times the
 partition's 15.984 mW (each copy counts with its own run's power) and the
 10.5 mW that ``power.macro_mw`` adds to the four SRAMs' Liberty power. Of
 the top's other logic, 12.16 mW is in its 13,326 repair buffers
-(``rebuffer*``, ``max_length*``, ``load_slew*``), which drive the long wires
-to the partitions. The partition's hold buffers, 8,887 of its 38,763 cells,
+(``rebuffer*``, ``max_length*``, ``load_slew*``), nearly all of them
+placed by the repair at global placement. The partition's hold buffers, 8,887 of its 38,763 cells,
 draw 0.52 mW, 3.3% of its power.
 
 The sums equal the sign-off figures: clock 4.314 mW against
@@ -282,8 +281,9 @@ Not checked
   is counted as repair or logic.
 - The hold classes are read from the netlists, not from the timer: a chain
   is placed by the pins it reaches, not by the path that the repair found
-  failing. Searches through logic stop after eight gates, so the end pin
-  counts of chains that end at gates are an upper bound.
+  failing. A chain that ends at a gate is credited with every register
+  pin within eight gates of it, more than the repair padded, so its end pin
+  count is an upper bound.
 - The partition's ECO hold margin of 15 ps and the top's ECO shift budgets
   were not varied, so how many of the ECO's buffers a lower margin would
   save was not measured.
