@@ -238,6 +238,10 @@ the northeast notch, about a third of the box. A partition's footprint is its
 cell area over 0.60. The top's area is the L less the partition footprints,
 and its cell and SRAM area over that is 0.52. The box is then 1.5 times the L.
 
+Cells are LVT. SLVT cells go only where a path needs them, and must stay
+within 32% of the instances of each level, counted on the routed layout after
+the last threshold swap.
+
 ================ ===============================================================
 Region           Holds
 ================ ===============================================================
