@@ -46,7 +46,7 @@ define run_eco_stage
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
 	@echo "layout mayfly_ssu_eco: $(notdir $(basename $@))"
 	@start=$$(date +%s); \
-	LEVEL=mayfly_ssu FLOW_DIR=flow BUILD=$(ECO_LAYOUT) NETLIST=$(ECO_NETLIST) SDC=$(SDC_mayfly_ssu) \
+	LEVEL=mayfly_ssu_eco FLOW_DIR=flow BUILD=$(ECO_LAYOUT) NETLIST=$(ECO_NETLIST) SDC=$(SDC_mayfly_ssu) \
 	IN_DB=$(2) OUT_DB=$@ BLOCK_VIEWS=$(PORT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) $(3) \
 	$(PNR) $(PNR_FLAGS) $(1) > $(ECO_LAYOUT)/logs/$(notdir $(basename $@)).log 2>&1; \
 	status=$$?; \
@@ -56,14 +56,39 @@ endef
 
 ECO_VIEWS := $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib
 
-$(ECO_LAYOUT)/13_functional_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/functional_eco.tcl \
-    $(SDC_mayfly_ssu) $(ECO_DIR)/patch.tcl $(LAYOUT)/mayfly_ssu/final.odb $(ECO_VIEWS))
-	$(call run_eco_stage,flow/mayfly_ssu/functional_eco.tcl,$(LAYOUT)/mayfly_ssu/final.odb,$(TIMING_CORNERS) \
-	  ECO_PATCH=$(ECO_DIR)/patch.tcl BASE_CHAINS=$(LAYOUT)/mayfly_ssu/reports/scan_chains.txt)
+# Patch and place on release 1.2's routed top, route the changed nets in a
+# session of their own with every other wire held, splice their wiring
+# into the patched design, and fill and time it
+ECO_REPORTS := $(ECO_LAYOUT)/reports
 
-$(ECO_LAYOUT)/final.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/final.tcl $(SDC_mayfly_ssu) \
+$(ECO_LAYOUT)/13_functional_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/functional_eco.tcl \
+    $(ECO_DIR)/patch.tcl $(LAYOUT)/mayfly_ssu/final.odb $(ECO_VIEWS))
+	$(call run_eco_stage,flow/mayfly_ssu_eco/functional_eco.tcl,$(LAYOUT)/mayfly_ssu/final.odb, \
+	  ECO_PATCH=$(ECO_DIR)/patch.tcl BASE_CHAINS=$(LAYOUT)/mayfly_ssu/reports/scan_chains.txt \
+	  OUT_DEF=$(ECO_REPORTS)/eco_placed.def OUT_NETS=$(ECO_REPORTS)/eco_nets.txt OUT_CELLS=$(ECO_REPORTS)/eco_cells.txt)
+
+$(ECO_REPORTS)/eco_routes.def: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/eco_route.tcl \
     $(ECO_LAYOUT)/13_functional_eco.odb $(ECO_VIEWS))
-	$(call run_eco_stage,flow/final.tcl,$(ECO_LAYOUT)/13_functional_eco.odb,$(TIMING_CORNERS))
+	$(call run_eco_stage,flow/mayfly_ssu_eco/eco_route.tcl,, \
+	  IN_DEF=$(ECO_REPORTS)/eco_placed.def ECO_NETS=$(ECO_REPORTS)/eco_nets.txt ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt \
+	  OUT_NETS=$(ECO_REPORTS)/eco_routed_nets.txt OUT_DEF=$@)
+
+$(ECO_REPORTS)/eco_routed.def: $(call sums,scripts/splice_def.py $(ECO_REPORTS)/eco_routes.def)
+	python3 scripts/splice_def.py --base $(ECO_REPORTS)/eco_placed.def --routed $(ECO_REPORTS)/eco_routes.def \
+	  --nets $(ECO_REPORTS)/eco_routed_nets.txt --out $@
+
+$(ECO_LAYOUT)/14_eco_routed.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/eco_routed.tcl \
+    $(ECO_REPORTS)/eco_routed.def $(ECO_VIEWS))
+	$(call run_eco_stage,flow/mayfly_ssu_eco/eco_routed.tcl,,$(TIMING_CORNERS) \
+	  IN_DEF=$(ECO_REPORTS)/eco_routed.def OUT_SWAPS=$(ECO_REPORTS)/threshold_swaps.txt)
+
+$(ECO_LAYOUT)/15_threshold_swaps.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/threshold_swaps.tcl \
+    $(ECO_LAYOUT)/14_eco_routed.odb)
+	$(call run_eco_stage,flow/mayfly_ssu_eco/threshold_swaps.tcl,$(ECO_LAYOUT)/14_eco_routed.odb,SWAPS=$(ECO_REPORTS)/threshold_swaps.txt)
+
+$(ECO_LAYOUT)/final.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/final.tcl $(SDC_mayfly_ssu) \
+    $(ECO_LAYOUT)/15_threshold_swaps.odb $(ECO_VIEWS))
+	$(call run_eco_stage,flow/final.tcl,$(ECO_LAYOUT)/15_threshold_swaps.odb,$(TIMING_CORNERS))
 
 GDS_INPUTS_mayfly_ssu_eco := $(GDS_INPUTS_mayfly_ssu)
 $(ECO_LAYOUT)/final.gds: $(call sums,scripts/merge_gds.py $(ECO_LAYOUT)/final.odb $(GDS_INPUTS_mayfly_ssu_eco))

@@ -340,22 +340,35 @@ def main():
     for name in new_flops:
         print("  added %s" % name)
 
-    # Nets that the routed cones of the changed sinks read
+    # Nets read by the routed cells that only the changed sinks use
     old_cone = set()
-    queue = [old_sinks[key] for key in changed]
+    private = set()
+    loads_left = {net: set(users) for net, users in old_sim.loads.items()}
+    queue = []
+    for key in changed:
+        net = old_sinks[key]
+        loads_left[net].discard((key[1], key[2]))
+        queue.append(net)
     while queue:
         net = queue.pop()
         driver = old_sim.driver.get(net)
-        if not driver or not driver[0] or net in old_sim.cut:
+        if loads_left.get(net) or net in old["outputs"] or not driver or not driver[0] or net in old_sim.cut:
             continue
         inst = old["insts"][driver[0]]
+        outputs = [n for p, n in inst["pins"].items() if pin_info(cells, inst["master"], p)["direction"] == "output"]
+        if driver[0] in private or any(loads_left.get(n) for n in outputs):
+            continue
+        private.add(driver[0])
         for pin, pin_net in inst["pins"].items():
-            if pin_info(cells, inst["master"], pin)["direction"] != "output" and pin_net not in old_cone:
+            if pin_info(cells, inst["master"], pin)["direction"] != "output":
                 old_cone.add(pin_net)
+                loads_left[pin_net].discard((driver[0], pin))
                 queue.append(pin_net)
 
     # Old nets by signature: those that the old cones read first, so that
-    # loads return where they were, then buffered copies, then roots
+    # loads return where they were, then buffered copies, then roots. A net
+    # that the old cones read only as its complement is taken from there
+    # through an inverter, which keeps new loads off the root's other paths.
     def usable(signature):
         ones = bin(signature).count("1")
         return width // 50 <= ones <= width - width // 50
@@ -387,10 +400,12 @@ def main():
             net_map[net] = args.prefix + "net_%d" % len(new_nets)
             new_nets.add(net_map[net])
             return net_map[net]
-        if signature in by_signature:
-            net_map[net] = by_signature[signature][1]
+        same = by_signature.get(signature)
+        other = by_signature.get(full ^ signature)
+        if same and (same[0] == 3 or not other or other[0] < 3):
+            net_map[net] = same[1]
             return net_map[net]
-        if (full ^ signature) in by_signature:
+        if other:
             source = by_signature[full ^ signature][1]
             name = args.prefix + "inv_%d" % len(inverted)
             output = args.prefix + "net_%d" % len(new_nets)

@@ -180,7 +180,9 @@ LAYOUT ?= build/layout
 SCAN_SHIFT_ARGS ?=
 SCAN_SHIFT_BREAK ?=
 SCAN_SHIFT := $(CHECKS)/scan-shift/$(LEVEL)
-SCAN_SHIFT_NETLIST = $(if $(SCAN_SHIFT_BREAK),$(SCAN_SHIFT)/final_broken.v,$(LAYOUT)/$(LEVEL)/final.v)
+# The ECO'd top gives its own layout folder here
+SCAN_SHIFT_LAYOUT ?= $(LAYOUT)/$(LEVEL)
+SCAN_SHIFT_NETLIST = $(if $(SCAN_SHIFT_BREAK),$(SCAN_SHIFT)/final_broken.v,$(SCAN_SHIFT_LAYOUT)/final.v)
 
 # The top takes the routed partitions and the SRAM models
 SCAN_SHIFT_BLOCKS_mayfly_ssu := ssu_port
@@ -192,8 +194,8 @@ SCAN_SHIFT_MODELS := $(if $(SCAN_SHIFT_BLOCKS),$(filter macros/%,$(DESIGN_SOURCE
 # fails here rather than starting a layout
 scan-shift: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	@mkdir -p $(SCAN_SHIFT)
-	python3 tests/scan_shift/scan_chains.py --level $(LEVEL) --netlist $(LAYOUT)/$(LEVEL)/final.v \
-	  --report $(LAYOUT)/$(LEVEL)/reports/scan_chains.txt --constraints constraints/$(LEVEL)/scan_shift.sdc \
+	python3 tests/scan_shift/scan_chains.py --level $(LEVEL) --netlist $(SCAN_SHIFT_LAYOUT)/final.v \
+	  --report $(SCAN_SHIFT_LAYOUT)/reports/scan_chains.txt --constraints constraints/$(LEVEL)/scan_shift.sdc \
 	  $(foreach block,$(SCAN_SHIFT_BLOCKS),--block $(block)=$(LAYOUT)/$(block)/reports/scan_chains.txt) \
 	  $(if $(SCAN_SHIFT_BREAK),--break $(SCAN_SHIFT_BREAK)) --out $(SCAN_SHIFT)
 	@for file in $(SCAN_SHIFT_MODELS); do \
@@ -238,13 +240,15 @@ port-buffers-top:
 
 # Control outputs known after reset with the routed top and partition
 # netlists, from an unknown start
+XPROP_TOP_NETLIST ?= $(LAYOUT)/mayfly_ssu/final.v
+
 .PHONY: xprop-top
 xprop-top: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	@mkdir -p $(CHECKS)/xprop-top
-	@for file in $(LAYOUT)/mayfly_ssu/final.v $(LAYOUT)/ssu_port/final.v; do \
+	@for file in $(XPROP_TOP_NETLIST) $(LAYOUT)/ssu_port/final.v; do \
 	  test -f $$file || { echo "xprop-top: $$file is missing"; exit 1; }; \
 	done
 	@printf '%s\n' $(filter macros/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
-	  $(CHECKS)/cells/asap7_cells_SL.v $(LAYOUT)/mayfly_ssu/final.v $(LAYOUT)/ssu_port/final.v \
+	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_TOP_NETLIST) $(LAYOUT)/ssu_port/final.v \
 	  $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop-top/files.f
 	$(call run_check,xprop-top,xprop_tb,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST) $(XPROP_ARGS),XPROP PASS)

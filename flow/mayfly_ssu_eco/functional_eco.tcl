@@ -55,12 +55,11 @@ proc eco_sweep {inst_name} {
   return $inst_name
 }
 
-# Open the routes for changes, then apply the patch. Its new flops take
+# Apply the patch. Its new flops take
 # their clock and scan enable from the register block's refusal flop, beside
 # which they go in the register chain.
 set eco_anchor_flop {u_register_block.refused$_DFFE_PP_}
 remove_fillers
-global_route -start_incremental
 source $::env(ECO_PATCH)
 puts "ECO: [llength $eco_cells] cells and [llength $eco_flops] flops added, [llength $eco_swept] cells swept"
 
@@ -200,7 +199,7 @@ set rerouted {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       lappend rerouted $net
     }
   }
@@ -218,55 +217,19 @@ foreach net $rerouted {
   }
 }
 puts "ECO: [llength $rerouted] nets to route"
-set report [open $build/reports/functional_eco_nets.txt w]
+set report [open $::env(OUT_NETS) w]
 foreach net $rerouted {
   puts $report [$net getName]
 }
 close $report
 
-# Route the changes, fill again and write the database
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/reports/functional_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-write_db $::env(OUT_DB)
-
-# Time the result on its extracted wires. The patch adds loads to nets of
-# the register block, some of which also run to the walker on the bounded
-# register-to-core paths, so setup is taken back to its margin by swaps to
-# the other threshold flavor of the same footprint, which move no wire and
-# need no route.
-set ::clock_tree_built 1
-read_constraints $::env(SDC) $build/logs/functional_eco_sdc.log
-set_propagated_clock [all_clocks]
-set spef $build/reports/functional_eco.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-puts [format "ECO: routed slack setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-report_checks -path_delay max -group_path_count 1 -format end
-if {[worst_slack -max] < $eco_setup_margin} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
-    -setup_margin $eco_setup_margin
-  set swaps 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      error "threshold swaps: a new cell $name"
-    }
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr swaps
-    }
-  }
-  puts [format "ECO: threshold swaps of %d cells, setup slack %.1f ps, hold slack %.1f ps" \
-    $swaps [worst_slack -max] [worst_slack -min]]
-  write_db $::env(OUT_DB)
+set report [open $::env(OUT_CELLS) w]
+foreach inst $new_cells {
+  puts $report [$inst getName]
 }
+close $report
+
+# Hand the placed patch to a routing session of its own, in which every
+# other wire stays where it is
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
