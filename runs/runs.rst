@@ -44,4 +44,5 @@ top-signoff-5 both       sign-off       -0.015   0        +10.5 0 (GR)          
 clock-eco-3   mayfly_ssu clock ECO, GDS +15.6    0        +10.7 0 (GR)          0       2 slew faults      release-3.rst
 release-3     both       sign-off,      +15.7    0        +10.7 0 (GR)          0       PASS / OPEN        release-3.rst
                          hand-off
+bench-4       both       bench, mutants n/a      n/a      n/a   n/a             n/a     93.3%/93.3% caught bench-4.rst
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
