@@ -138,3 +138,10 @@ scheme = "synchroniser"
 from = ["u_rate_mux.u_full_enable_sync.q", "u_rate_mux.u_reduced_enable_sync.q", "u_stack.select_q"]
 gated_by = ["u_stack.select_q"]
 reason = "branch enables of the glitch-free rate mux, each synchronized into its own source clock behind the select"
+
+# Partition bench, which checks drain_busy, flush_abort and the error
+# responses at the partition's own pins
+[[extra_bench]]
+top = "ssu_port_tb"
+files = ["tb/port/ssu_port_tb.sv"]
+plusargs = ["+test=drain", "+test=stack_reset", "+test=flush_abort"]
