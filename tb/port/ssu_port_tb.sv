@@ -701,7 +701,9 @@ module ssu_port_tb;
     wait_cycles(20);
     set_stack_reset(1'b1);
 
-    // Let the error responses out only after the stack side runs again
+    // Serve new requests while the error responses still wait
+    wait_cycles(20);
+    send_many(4, 12'h0f0, 50);
     wait_cycles(30);
     rsp_ready_hold = 1'b0;
     wait_all(400, "the stack reset");
