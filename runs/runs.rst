@@ -47,4 +47,5 @@ release-3     both       sign-off,      +15.7    0        +10.7 0 (GR)          
 power-hold-1  both       area, power,   n/a      n/a      n/a   n/a             n/a     72.1% / 53.2%      power-hold-1.rst
                          hold buffers
 bench-4       both       bench, mutants n/a      n/a      n/a   n/a             n/a     93.3%/93.3% caught bench-4.rst
+bench-5       ssu_port   bench, mutants n/a      n/a      n/a   n/a             n/a     96.7% / 100%       bench-5.rst
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
