@@ -303,13 +303,14 @@ module ssu_port_tb;
     id = flush_queue.pop_front();
     answered[id] = 1'b1;
     end_cycle[id] = now;
-    // Allow the one registered cycle after a reset that falls just behind
-    // the abort, so flag a pulse only with the reset low at both edges
     if (aborted) begin
       aborts_seen++;
       if (!dropped[id]) begin
         miss($sformatf("flush ID %03h of group %03h aborted with no stack reset", id, req_group[id]));
       end
+
+      // The pulse is registered, so a reset that falls just behind an abort
+      // can meet it. Flag a pulse only with the reset low at both edges.
       if (stack_reset_at[now] && stack_reset_at[now - 1]) begin
         miss($sformatf("flush_abort for group %03h while the stack side is in reset", req_group[id]));
       end
