@@ -56,39 +56,28 @@ endef
 
 ECO_VIEWS := $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib
 
-# Patch and place on release 1.2's routed top, route the changed nets in a
-# session of their own with every other wire held, splice their wiring
-# into the patched design, and fill and time it
+# Patch, place and route on release 1.2's routed top, then time the result
+# and swap thresholds where setup needs it
 ECO_REPORTS := $(ECO_LAYOUT)/reports
 
-$(ECO_LAYOUT)/13_functional_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/functional_eco.tcl \
-    $(ECO_DIR)/patch.tcl $(LAYOUT)/mayfly_ssu/final.odb $(ECO_VIEWS))
-	$(call run_eco_stage,flow/mayfly_ssu_eco/functional_eco.tcl,$(LAYOUT)/mayfly_ssu/final.odb, \
+$(ECO_LAYOUT)/13_functional_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl \
+    flow/mayfly_ssu_eco/functional_eco.tcl $(ECO_DIR)/patch.tcl $(LAYOUT)/mayfly_ssu/final.odb $(ECO_VIEWS))
+	$(call run_eco_stage,flow/mayfly_ssu_eco/functional_eco.tcl,$(LAYOUT)/mayfly_ssu/final.odb,$(TIMING_CORNERS) \
 	  ECO_PATCH=$(ECO_DIR)/patch.tcl BASE_CHAINS=$(LAYOUT)/mayfly_ssu/reports/scan_chains.txt \
-	  OUT_DEF=$(ECO_REPORTS)/eco_placed.def OUT_NETS=$(ECO_REPORTS)/eco_nets.txt OUT_CELLS=$(ECO_REPORTS)/eco_cells.txt)
+	  OUT_NETS=$(ECO_REPORTS)/eco_nets.txt)
 
-$(ECO_REPORTS)/eco_routes.def: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/eco_route.tcl \
-    $(ECO_LAYOUT)/13_functional_eco.odb $(ECO_VIEWS))
-	$(call run_eco_stage,flow/mayfly_ssu_eco/eco_route.tcl,, \
-	  IN_DEF=$(ECO_REPORTS)/eco_placed.def ECO_NETS=$(ECO_REPORTS)/eco_nets.txt ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt \
-	  OUT_NETS=$(ECO_REPORTS)/eco_routed_nets.txt OUT_DEF=$@)
+$(ECO_REPORTS)/threshold_swaps.txt: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl \
+    flow/mayfly_ssu_eco/eco_timing.tcl $(SDC_mayfly_ssu) $(ECO_LAYOUT)/13_functional_eco.odb $(ECO_VIEWS))
+	$(call run_eco_stage,flow/mayfly_ssu_eco/eco_timing.tcl,$(ECO_LAYOUT)/13_functional_eco.odb,$(TIMING_CORNERS) \
+	  OUT_SWAPS=$@)
 
-$(ECO_REPORTS)/eco_routed.def: $(call sums,scripts/splice_def.py $(ECO_REPORTS)/eco_routes.def)
-	python3 scripts/splice_def.py --base $(ECO_REPORTS)/eco_placed.def --routed $(ECO_REPORTS)/eco_routes.def \
-	  --nets $(ECO_REPORTS)/eco_routed_nets.txt --out $@
-
-$(ECO_LAYOUT)/14_eco_routed.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/eco_routed.tcl \
-    $(ECO_REPORTS)/eco_routed.def $(ECO_VIEWS))
-	$(call run_eco_stage,flow/mayfly_ssu_eco/eco_routed.tcl,,$(TIMING_CORNERS) \
-	  IN_DEF=$(ECO_REPORTS)/eco_routed.def OUT_SWAPS=$(ECO_REPORTS)/threshold_swaps.txt)
-
-$(ECO_LAYOUT)/15_threshold_swaps.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/mayfly_ssu_eco/threshold_swaps.tcl \
-    $(ECO_LAYOUT)/14_eco_routed.odb)
-	$(call run_eco_stage,flow/mayfly_ssu_eco/threshold_swaps.tcl,$(ECO_LAYOUT)/14_eco_routed.odb,SWAPS=$(ECO_REPORTS)/threshold_swaps.txt)
+$(ECO_LAYOUT)/14_threshold_swaps.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl \
+    flow/mayfly_ssu_eco/threshold_swaps.tcl $(ECO_LAYOUT)/13_functional_eco.odb $(ECO_REPORTS)/threshold_swaps.txt)
+	$(call run_eco_stage,flow/mayfly_ssu_eco/threshold_swaps.tcl,$(ECO_LAYOUT)/13_functional_eco.odb,SWAPS=$(ECO_REPORTS)/threshold_swaps.txt)
 
 $(ECO_LAYOUT)/final.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu_eco/settings.tcl flow/final.tcl $(SDC_mayfly_ssu) \
-    $(ECO_LAYOUT)/15_threshold_swaps.odb $(ECO_VIEWS))
-	$(call run_eco_stage,flow/final.tcl,$(ECO_LAYOUT)/15_threshold_swaps.odb,$(TIMING_CORNERS))
+    $(ECO_LAYOUT)/14_threshold_swaps.odb $(ECO_VIEWS))
+	$(call run_eco_stage,flow/final.tcl,$(ECO_LAYOUT)/14_threshold_swaps.odb,$(TIMING_CORNERS))
 
 GDS_INPUTS_mayfly_ssu_eco := $(GDS_INPUTS_mayfly_ssu)
 $(ECO_LAYOUT)/final.gds: $(call sums,scripts/merge_gds.py $(ECO_LAYOUT)/final.odb $(GDS_INPUTS_mayfly_ssu_eco))

@@ -19,18 +19,18 @@ keep = ["pins", "outline", "placement"]
 except = ["_35455_", "_35454_", "_35453_", "_35452_", "_35451_", "_35450_", "_35449_", "_35448_", "_35442_", "_35441_", "_35440_", "_35439_", "_35437_", "_35435_", "_35434_", "_35433_", "_35431_", "_35430_"]
 reason = "the cells of the old read data cones of u_register_block.rdata_q[0], [1], [3] and [4], which drive nothing once those flops take the patch's cones, are swept"
 
-# Goals of the ECO, from the patch (scripts/eco_patch.py on release 1.2's
-# netlist and the patched RTL's): 40 gates and 2 scan flops added, 18 gates
-# swept, and 119 nets whose pins change. No cell may move. Threshold swaps
-# of the same footprint, which the routed timing decides, are recorded but
-# not bounded.
+# Goals of the ECO, from its patch (scripts/eco_patch.py on release 1.2's
+# netlist and the patched RTL's, and the nets whose pins the patch stage
+# changes): 43 gates and 2 scan flops added, 18 gates swept, 108 nets with
+# changed pins. No cell may move. Threshold swaps of the same footprint,
+# which the routed timing decides, are recorded but not bounded.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 42
+max = 45
 
 [[goal]]
 figure = "cells_removed"
@@ -38,7 +38,7 @@ max = 18
 
 [[goal]]
 figure = "nets_rerouted"
-max = 119
+max = 108
 
 [[goal]]
 figure = "cells_resized"

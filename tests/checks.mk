@@ -232,9 +232,11 @@ remap-cycle: $(LAYOUT)/mayfly_ssu/final.odb
 PORT_SIGNOFF ?= build/signoff/ssu_port
 PORT_BUFFERS_BLOCK_DEF ?= $(LAYOUT)/ssu_port/final.def
 
+PORT_BUFFERS_TOP_DEF ?= $(LAYOUT)/mayfly_ssu/final.def
+
 .PHONY: port-buffers-top
 port-buffers-top:
-	python3 tests/port_buffers/block_port_buffers.py --def $(LAYOUT)/mayfly_ssu/final.def \
+	python3 tests/port_buffers/block_port_buffers.py --def $(PORT_BUFFERS_TOP_DEF) \
 	  --block ssu_port --block-report $(PORT_SIGNOFF)/report.json \
 	  --block-def $(PORT_BUFFERS_BLOCK_DEF) --clock 'clk_*'
 

@@ -55,11 +55,12 @@ proc eco_sweep {inst_name} {
   return $inst_name
 }
 
-# Apply the patch. Its new flops take
+# Open the routes for changes, then apply the patch. Its new flops take
 # their clock and scan enable from the register block's refusal flop, beside
 # which they go in the register chain.
 set eco_anchor_flop {u_register_block.refused$_DFFE_PP_}
 remove_fillers
+global_route -start_incremental
 source $::env(ECO_PATCH)
 puts "ECO: [llength $eco_cells] cells and [llength $eco_flops] flops added, [llength $eco_swept] cells swept"
 
@@ -223,13 +224,43 @@ foreach net $rerouted {
 }
 close $report
 
-set report [open $::env(OUT_CELLS) w]
+# Route the changes, fill again and write the database. Every other net
+# with pins near the new cells is named to the router as one that gives way
+# last, so that it moves as few of them as it can.
+set rerouted_names [lmap net $rerouted {$net getName}]
+set nearby {}
+set reach [expr {round($eco_neighbour_reach * $dbu)}]
+set box_x0 1e12
+set box_y0 1e12
+set box_x1 -1e12
+set box_y1 -1e12
 foreach inst $new_cells {
-  puts $report [$inst getName]
+  set box [$inst getBBox]
+  set box_x0 [expr {min($box_x0, [$box xMin] - $reach)}]
+  set box_y0 [expr {min($box_y0, [$box yMin] - $reach)}]
+  set box_x1 [expr {max($box_x1, [$box xMax] + $reach)}]
+  set box_y1 [expr {max($box_y1, [$box yMax] + $reach)}]
 }
-close $report
-
-# Hand the placed patch to a routing session of its own, in which every
-# other wire stays where it is
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {$x < $box_x0 || $x > $box_x1 || $y < $box_y0 || $y > $box_y1} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted_names} {
+      dict set nearby [$net getName] 1
+    }
+  }
+}
+puts "ECO: [dict size $nearby] nets near the new cells give way last"
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/functional_eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1 \
+  -first_nets [dict keys $nearby]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
 write_db $::env(OUT_DB)
-write_def $::env(OUT_DEF)

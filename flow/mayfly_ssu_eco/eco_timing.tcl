@@ -1,36 +1,21 @@
-# Routed functional ECO
+# Timing of the functional ECO
 
 source $::env(FLOW_DIR)/kit.tcl
 
-# Read the patch with its routed nets
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $::env(IN_DEF)
+read_db $::env(IN_DB)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-
-# Tie the supply pins, which the design file leaves out, then fill again,
-# check and write the database
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies
-write_db $::env(OUT_DB)
 
 # Time the result on its extracted wires. The patch adds loads to nets of
 # the register block, some of which also run to the walker on the bounded
 # register-to-core paths, so setup is taken back to its margin by swaps to
 # the other threshold flavor of the same footprint, which move no wire. The
 # extraction drops the router's patches, so the swaps are written as a list
-# that the next stage applies to the database written above.
+# that the next stage applies to the routed database.
 set ::clock_tree_built 1
-read_constraints $::env(SDC) $build/logs/eco_routed_sdc.log
+read_constraints $::env(SDC) $build/logs/eco_timing_sdc.log
 set_propagated_clock [all_clocks]
-set spef $build/reports/eco_routed.spef
+set spef $build/reports/eco_timing.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
