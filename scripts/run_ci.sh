@@ -58,6 +58,7 @@ run_step xprop-netlist $make_command xprop-netlist
 # Own simulation checks
 run_step latency $make_command latency
 run_step xprop $make_command xprop
+run_step refusal-last $make_command refusal-last
 
 # Report every step, then the count
 echo "ci: steps"

@@ -254,3 +254,16 @@ xprop-top: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_TOP_NETLIST) $(LAYOUT)/ssu_port/final.v \
 	  $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop-top/files.f
 	$(call run_check,xprop-top,xprop_tb,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST) $(XPROP_ARGS),XPROP PASS)
+
+# Refusal of a retire command for the last stack that is not retired, on
+# the ECO's patched sources. It needs seven whole walks, 434 us of simulated
+# time and about 50 s in the sign-off bench's simulator, more than its runs
+# may take together, so it runs here. It fails on release 1.2's register
+# block, which has no reason field.
+.PHONY: refusal-last
+refusal-last: $(ECO_DIR)/design.json
+	@mkdir -p $(CHECKS)/refusal-last
+	@python3 -c 'import json; d = json.load(open("$(ECO_DIR)/design.json")); \
+	  print("\n".join([m["model"] for m in d["macros"] if "/macros/" in m["model"]] + d["files"] \
+	  + ["sim/kit_cells.sv"] + d["bench"]["files"]))' > $(CHECKS)/refusal-last/files.f
+	$(call run_check,refusal-last,mayfly_ssu_tb,$(CHECKS)/refusal-last/files.f,+test=refusal_last +period_ns=1.0,BENCH PASS)
