@@ -2,8 +2,10 @@ Testbench for the refusal reason of revision 2
 ==============================================
 
 Runs: ``signoff run signoff/mayfly_ssu.toml -j 4 --only design,bench,coverage,mutants``
-(eco-bench) and ``make refusal-last``, on revision 2 of the register block as
-committed in ``c7d01b5``, with the bench of commits ``dbc17d9`` and ``0cd121f``.
+(eco-bench) and ``make refusal-last``, in a work tree that held revision 2 of
+the register block and its bench as sources. Both now stand in the ECO patch
+(``eco/walk_status_reason.patch``), which ``make`` applies to a copy of the
+sources, and ``make refusal-last`` runs on that copy.
 
 Revision 2 gives the reason of the last refused ``RETIRE`` command in
 ``WALK_STATUS[4:3]`` and reads ``ID`` as ``0x4D53_0002``. The expected values
