@@ -14,6 +14,21 @@ mayfly_ssu,setup_slack_ns,0.015706
 mayfly_ssu,synth_cells,26123
 mayfly_ssu,timed_endpoints,65600
 mayfly_ssu,wire_length_um,916280
+mayfly_ssu_eco,bench_requests_per_kcycle,500
+mayfly_ssu_eco,bench_requests_per_kcycle_reduced,500
+mayfly_ssu_eco,cell_area_um2,7126.84
+mayfly_ssu_eco,core_area_um2,128596
+mayfly_ssu_eco,die_area_um2,130222
+mayfly_ssu_eco,excepted_endpoints,18100
+mayfly_ssu_eco,exceptions,50
+mayfly_ssu_eco,hold_slack_ns,0.010686
+mayfly_ssu_eco,max_delays_ns,8.9167
+mayfly_ssu_eco,period_ns,1
+mayfly_ssu_eco,power_mw,185.509
+mayfly_ssu_eco,setup_slack_ns,0.015706
+mayfly_ssu_eco,synth_cells,26329
+mayfly_ssu_eco,timed_endpoints,65612
+mayfly_ssu_eco,wire_length_um,916434
 ssu_port,bench_requests_per_kcycle,500
 ssu_port,bench_requests_per_kcycle_reduced,500
 ssu_port,cell_area_um2,5931.57
