@@ -123,4 +123,11 @@ L-10  The routes of the top's clock ECO left setup 0.015 ps short  serious  The 
       at sign-off; a further sizing repair moved wires in turn              halfway along each net over the slew limit, and ends with
       (-8.7 and -9.6 ps after its routes) and left pins over the            swaps to the other threshold flavor of the same footprint
       320 ps slew limit at the ends of long resistive nets.                 up to 5 ps of setup, which move no wire.
+L-11  The ECO's first patch took the root net of a bounded         serious  The patch takes each net from where the old cones read it,   eco-trial4 and eco-trial5; release-4 sign-off
+      register-to-core path for a new load, which cost 30 ps on             through an inverter where they read its complement, and the  slack and frozen
+      that path, and the router then moved 493 nets for 119                 route of the changes runs once, with nearby nets named to
+      changed ones.                                                         give way last; 129 nets are rerouted for 108 changed ones.
+L-12  The ECO's changed nets, routed alone with every other wire   minor    Dropped: the changes route in the routed database, and the   eco-trial3; the goal's miss stays in the
+      near them held, passed the router's count but left 18                 rerouted nets over the patch's count stay an open goal.      pending list
+      end-of-line and spacing faults against the held wires.
 ===== ============================================================ ======== ============================================================ ==============================================

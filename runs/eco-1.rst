@@ -5,7 +5,8 @@ Runs in the work tree, each on the top's routed database of release 1.2
 as the layout rebuilds it (its final DEF equals release-3's byte for byte),
 with the ECO patch of revision 2 (``eco/walk_status_reason.patch``). Each
 trial was judged by ``signoff run signoff/mayfly_ssu_eco.toml --only ...``
-into a folder of its own (eco-trial1 to eco-trial5).
+into a folder of its own (eco-trial1 to eco-trial5, and eco-record, which
+also wrote the ECO'd top's rows of ``runs/signoff.csv`` with ``--record``).
 
 The patch
 ---------
@@ -56,10 +57,16 @@ as special wires                                                      end-of-lin
                                                                       the held wires (eco-trial3)
 Incremental route, complements of the     138      +15.7 ps  +10.7 ps routing, frozen, slack, equiv pass
 old cones' nets through inverters                                     (eco-trial4); one threshold swap
+As above, with the 5,597 nets that have   129      +15.7 ps  +10.7 ps kept: routing and frozen pass
+pins within 15 um of a new cell named                                 (eco-trial5), and slack, power, bench
+to give way last                                                      and the rest of the recorded figures
+                                                                      (eco-record)
 ======================================== ======== ========= ======== ========================================
 
 Held as obstructions instead of special wires, the held wires left the
 router 734 violations against the ports' own pins and did not close.
 
 The router moves neighbouring wires out of the way of the changed nets, so
-the rerouted count stays above the 108 nets whose pins the patch changes.
+the rerouted count stays above the 108 nets whose pins the patch changes,
+which is the ECO's goal. The miss stays open in ``signoff/pending`` with
+its figure.

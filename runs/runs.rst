@@ -48,4 +48,10 @@ power-hold-1  both       area, power,   n/a      n/a      n/a   n/a             
                          hold buffers
 bench-4       both       bench, mutants n/a      n/a      n/a   n/a             n/a     93.3%/93.3% caught bench-4.rst
 bench-5       ssu_port   bench, mutants n/a      n/a      n/a   n/a             n/a     96.7% / 100%       bench-5.rst
+eco-bench-1   mayfly_ssu bench, mutants n/a      n/a      n/a   n/a             n/a     93.3% / 95%        eco-bench-1.rst
+              (rev. 2)
+eco-trial4    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             0       138 nets rerouted  eco-1.rst
+              (ECO)
+eco-trial5    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             0       129 nets rerouted  eco-1.rst
+              (ECO)
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
