@@ -439,6 +439,7 @@ module mayfly_ssu_tb;
     case (test_name)
       "workload": test_workload();
       "retire": test_retire();
+      "retire_six": test_retire_six();
       "reset_core": test_reset_core();
       "reset_stack": test_reset_stack();
       "reset_reg": test_reset_reg();
@@ -1339,6 +1340,81 @@ module mayfly_ssu_tb;
       report_error($sformatf("stk_rate pins are %02h after the register reset, expected 41", stk_rate_pins));
     end
     wait_core(500);
+  endtask
+
+  // Six whole walks leave groups of table entry 8 with step 3 (0x008, 0x048
+  // and so on) on stack 2, the seventh of their order, and the walk of stack
+  // 2 then moves them to 5, the last. The six walks take about 350 us of
+  // simulated time and the seventh 180 us, far over the sign-off runs'
+  // budget, so this case is not one of them.
+  task automatic test_retire_six();
+    logic [2:0] order[6] = '{3'd0, 3'd3, 3'd1, 3'd6, 3'd7, 3'd4};
+    group_t watched;
+    line_addr_t watched_lines[4];
+    watchdog_ns = 2000000.0;
+    watched = group_t'(12'h008);
+    pool_random(512);
+    gap_percent = 40;
+    traffic_on = 1'b1;
+    wait_core(1000);
+
+    // Retire six stacks without traffic, with stacks that answer at once
+    traffic_on = 1'b0;
+    wait_core(200);
+    for (int s = 0; s < STACKS; s++) begin
+      cmd_ready_percent[s] = 100;
+      wr_ready_percent[s] = 100;
+      rsp_gap_percent[s] = 0;
+      latency_min[s] = 1;
+      latency_max[s] = 2;
+    end
+    foreach (order[i]) begin
+      retire(order[i]);
+      wait_walk(400000.0);
+    end
+    if (stack_of(watched, reference.retired) != 3'd2) begin
+      report_error($sformatf("group %03h maps to stack %0d with retired mask %02h, expected 2",
+                             watched, stack_of(watched, reference.retired), reference.retired));
+    end
+
+    // Traffic to every group of entry 8 and to others, now on stacks 2 and 5
+    controller_defaults();
+    for (int i = 0; i < 4; i++) begin
+      watched_lines[i] = line_in_group(watched);
+    end
+    focus_pool.delete();
+    for (int word = 0; word < GROUPS / 16; word++) begin
+      focus_pool.push_back(line_in_group(group_t'(16 * word + 8)));
+    end
+    foreach (watched_lines[i]) begin
+      focus_pool.push_back(watched_lines[i]);
+    end
+    focus_percent = 50;
+    gap_percent = 50;
+    traffic_on = 1'b1;
+    wait_core(1000);
+
+    // Hold the flush of group 008 and park requests to it behind the flush
+    held_flush_group = int'(watched);
+    retire(3'd2);
+    wait_until_flush(watched, 20000);
+    for (int i = 0; i < 24; i++) begin
+      script(i % 3 != 2, watched_lines[i % 4]);
+    end
+    wait_script_sent();
+    wait_core(100);
+    $display("%t: flush of group %03h released with %0d requests outstanding", $realtime, watched, reference.outstanding_count());
+    held_flush_group = -1;
+    wait_until_landed(watched, 20000);
+    $display("%t: group %03h landed on stack %0d", $realtime, watched, stack_of(watched, reference.retired | 8'h04));
+
+    // Rest of the walk under traffic, then traffic to stack 5 alone
+    wait_walk(600000.0);
+    expect_reg(REG_RETIRED, 32'hFF, 32'hDF, "retired mask after the seventh walk");
+    for (int i = 0; i < 4; i++) begin
+      script(1'b0, watched_lines[i]);
+    end
+    wait_core(3000);
   endtask
 
   task automatic test_registers();
