@@ -59,6 +59,7 @@ run_step xprop-netlist $make_command xprop-netlist
 run_step latency $make_command latency
 run_step xprop $make_command xprop
 run_step refusal-last $make_command refusal-last
+run_step retire-six $make_command retire-six
 
 # Report every step, then the count
 echo "ci: steps"

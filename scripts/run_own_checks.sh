@@ -29,6 +29,7 @@ run_check stack-skew $make_command stack-skew
 run_check combined-ir $make_command combined-ir
 run_check remap-cycle $make_command remap-cycle
 run_check latency $make_command latency
+run_check retire-six $make_command retire-six
 
 # The ECO'd top, on the checks that its change can touch
 eco_layout=build/layout/mayfly_ssu_eco

@@ -53,6 +53,19 @@ xprop:
 	  > $(CHECKS)/xprop/files.f
 	$(call run_check,xprop,xprop_tb,$(CHECKS)/xprop/files.f,$(XPROP_ARGS),XPROP PASS)
 
+# Six whole walks and a seventh under traffic, on the design's RTL. It takes
+# about 536 us of simulated time and 25 s, more than all the sign-off runs
+# may take together, so it runs here. It fails on a copy of the RTL whose
+# new stack in table entry 8 takes the seventh stack of a group's order
+# whether or not that stack is retired (top mutant 7).
+BENCH_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+.PHONY: retire-six
+retire-six:
+	@mkdir -p $(CHECKS)/retire-six
+	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/retire-six/files.f
+	$(call run_check,retire-six,mayfly_ssu_tb,$(CHECKS)/retire-six/files.f,+test=retire_six +period_ns=1.0,BENCH PASS)
+
 # Control outputs known after reset with the routed partition netlist in the
 # RTL top, from an unknown start
 XPROP_NETLIST ?= $(LAYOUT)/ssu_port/final.v
