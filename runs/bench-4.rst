@@ -154,6 +154,52 @@ it failed when requests to group ``0x008`` reached the retiring stack::
 
 This is a real gap, but no run that fits the bench's 30 s can reach it.
 
+The case is now kept in the testbench as ``retire_six`` and runs on the
+design's RTL as ``make retire-six``, in CI and after sign-off beside the
+latency check, outside the sign-off runs. It retires stacks 0, 3, 1, 6, 7
+and 4 without traffic and with stacks that answer at once. It then retires
+stack 2 under traffic, half of it to lines of every group of table entry 8,
+and holds the flush of group ``0x008`` while 24 requests to it park. Traffic
+goes on after the walk, when only stack 5 is left. The reference model
+checks every response and the stack of every command.
+
+The runs of the case on commit ``b4655d0``, one at a time with four
+threads:
+
+================================================== ========= ==== ============================
+RTL                                                Simulated Time Result
+================================================== ========= ==== ============================
+As in the design description (``make retire-six``) 535.89 us 21 s ``BENCH PASS``
+Mutant 7, the seventh step of entry 8's new map    543.08 us 23 s ``BENCH FAIL: 7295 errors``
+Entry 8's new map fed an empty retired mask        532.05 us 19 s ``BENCH FAIL: 30120 errors``
+================================================== ========= ==== ============================
+
+The mutant 7 copy holds ``!retired[candidate]`` at 1 in the seventh step of
+the order only, in entry 8 of the new map. It passed all eleven sign-off runs
+in the simulator, as mutant 7 does in the draw, and failed the new case
+at::
+
+    ERROR at 353642.188 ns: request for group 008 reached stack 2 after the group landed on stack 5
+    BENCH FAIL: 7295 errors
+
+The parked requests replayed to stack 5, and later requests to the group
+and to group ``0x048`` reached stack 2. The make target fails on the same
+copy (``retire-six: FAILED``, make exit 2).
+
+The copy that feeds entry 8's new map an empty mask holds the term at 1 in
+every step, which is a larger change than mutant 7. It failed from the first
+request after the six walks (``request for group 378 reached retired stack
+0``), and the sign-off run ``retire`` fails on it too (``request for group
+018 reached stack 0 after the group's flush``), so it does not stand for
+mutant 7.
+
+The sign-off's draw still counts mutant 7 as a survivor, because
+``retire_six`` is not one of its runs. The draw and the tables below are
+unchanged. ``make latency`` and ``make refusal-last`` passed after the
+change (``refusal-last``, 433.67 us simulated, 13 s), and the ECO patch
+still applies to the bench. The case was not run in the sign-off bench's
+simulator, where a lint of the bench gave no error.
+
 Top mutant 8 (the reset value of ``second_valid`` stuck at 1) keeps the
 second dispatch stage's valid high during a core reset.
 
