@@ -54,10 +54,10 @@ xprop:
 	$(call run_check,xprop,xprop_tb,$(CHECKS)/xprop/files.f,$(XPROP_ARGS),XPROP PASS)
 
 # Six whole walks and a seventh under traffic, on the design's RTL. It takes
-# about 536 us of simulated time and 21 s to 25 s, more than all the sign-off runs
-# may take together, so it runs here. It fails on a copy of the RTL whose
-# new stack in table entry 8 takes the seventh stack of a group's order
-# whether or not that stack is retired (top mutant 7).
+# about 536 us of simulated time and 21 s to 25 s, more than all the sign-off
+# runs may take together, so it runs here. It fails on a copy of the RTL
+# whose new stack in table entry 8 takes the seventh stack of a group's
+# order whether or not that stack is retired (top mutant 7).
 BENCH_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
 .PHONY: retire-six
