@@ -9,11 +9,13 @@ gives what you need to place, power, clock, constrain and test the block.
 Ports and their protocols are specified in the Mayfly-SSU interface, and the
 sizes and margins are derived in the Mayfly-SSU design plan.
 
-Every figure in this guide comes from run release-3, release 1.2 built from
-a clean checkout: the sign-off of both levels, the project's own checks, and
-the hand-off views with their clock reports, all on the layout handed off.
-The power split by class is power-hold-1, which reads release-3's sign-off
-files.
+Every figure of release 1.2's layout in this guide comes from run
+release-3, release 1.2 built from a clean checkout: the sign-off of both
+levels, the project's own checks, and the hand-off views with their clock
+reports. Release 1.3 (run release-4) rebuilt that layout with the same
+final DEFs, byte for byte, and added the ECO'd top of revision 2, whose
+figures, in the section Revision 2, are release-4's. The power split by class is power-hold-1, which reads
+release-3's sign-off files.
 
 Outline and abutment
 --------------------
@@ -319,18 +321,54 @@ SDC, one a mode           ``mayfly_ssu_MODE.sdc``                ``ssu_port_MODE
 You need the partition's views only to time or check the top with its
 partitions as blocks. The top's views stand for the whole block.
 
+Revision 2
+----------
+
+Revision 2 of the block reports the reason of the last refused ``RETIRE``
+write in ``WALK_STATUS[4:3]`` and reads ``ID`` as ``0x4D53_0002``, as the
+Mayfly-SSU interface gives in its sections Registers and Resets. It comes as
+a functional ECO of release 1.2's routed top, ``mayfly_ssu_eco``, whose
+views ``make handoff`` writes into ``build/handoff/mayfly_ssu_eco`` beside
+release 1.2's. The views are named ``mayfly_ssu_eco`` and hold the cell
+``mayfly_ssu``, so you can swap them for release 1.2's without touching the
+instance. The ECO'd top keeps release 1.2's outline, pins, power grid,
+partitions and SRAMs, and every cell of release 1.2 stays where it was
+(frozen check, release-4). The partition is unchanged: take its views as they
+are.
+
+================================= ===========================================================
+What changed                      Revision 2 against release 1.2
+================================= ===========================================================
+Registers                         ``WALK_STATUS[4:3]`` added, ``ID`` reads ``0x4D53_0002``
+Cells                             43 gates and 2 scan flops added in the register block,
+                                  18 gates removed, 1 threshold swap of the same footprint
+Register chain (``scan_in[20]``)  149 flops, output inverted (147 before)
+Setup and hold at sign-off        +15.7 ps and +10.7 ps (scan shift, FF), as release 1.2
+Power at the workload             185.51 mW, as release 1.2
+Views                             ``mayfly_ssu_eco.gds``, ``.lef``, ``.v``, and Liberty and
+                                  SPEF of each corner and an SDC of each mode, as for the top
+================================= ===========================================================
+
+A full scan load still takes 6,830 ``clk_scan`` cycles, since the
+partitions' core chains stay the longest. The pins and the constraints
+above hold for the ECO'd top as for release 1.2. The hand-off's clock
+reports are those of release 1.2; the ECO'd top's clocks were timed by its
+sign-off and by flat timing of both levels, not reported apart.
+
 Not signed off
 --------------
 
-Release 1.2 (release-3) is the layout handed off. Its partition ends in
-SIGNOFF PASS, and its top in SIGNOFF OPEN on one item; every other item of
-the top's sign-off passes, and so does every check of the project's own.
-``signoff/pending`` keeps the list.
+Release 1.3 (release-4) hands off release 1.2's layout and the ECO'd top of
+revision 2. The partition ends in SIGNOFF PASS, and both tops in SIGNOFF
+OPEN; every other item of their sign-off passes, and so does every check of
+the project's own that ran on them. ``signoff/pending`` keeps the list.
 
 ==================================== ===================================================================
-Item                                 State in release 1.2
+Item                                 State in release 1.3
 ==================================== ===================================================================
-Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
-                                     partitions (a ``tool:`` row), and passed by the project's own check
+Port buffers of the stack pins,      not judged by sign-off, because the stack pins run straight to the
+both tops                            partitions (a ``tool:`` row), and passed by the project's own check
                                      through the partition's sign-off of the same layout
+Nets rerouted by the ECO             129 against the 108 whose pins the patch changes, because the
+                                     router moved neighbouring wires; the ECO'd top's other goals pass
 ==================================== ===================================================================
