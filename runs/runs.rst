@@ -54,4 +54,6 @@ eco-trial4    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             
               (ECO)
 eco-trial5    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             0       129 nets rerouted  eco-1.rst
               (ECO)
+release-4     all three  sign-off,      +15.7    0        +10.7 0 (GR)          0       PASS / OPEN / OPEN release-4.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
