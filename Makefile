@@ -20,7 +20,6 @@ NETLIST_mayfly_ssu ?= $(SYNTH_DIR)/mayfly_ssu/synth.v
 ifneq ($(wildcard flow/layout.mk),)
 include flow/layout.mk
 include flow/handoff.mk
-include flow/eco.mk
 else
 layout-port layout-top views:
 	@echo "flow/layout.mk is missing, so $@ can't run" >&2; exit 1
@@ -41,9 +40,9 @@ model:
 	@echo "model/murphi/model.mk is missing, so the models can't run" >&2; exit 1
 endif
 
-.PHONY: all synth synth-port synth-top bench bench-mutants bench-eco early early-port early-top \
+.PHONY: all synth synth-port synth-top bench bench-mutants early early-port early-top \
         early-port-placed model layout layout-port layout-top views signoff signoff-port \
-        signoff-top signoff-eco ci clean
+        signoff-top ci clean
 
 all: synth early
 
@@ -59,10 +58,6 @@ bench:
 # Testbench with its coverage, and its mutants
 bench-mutants:
 	$(SIGNOFF_RUN) signoff/mayfly_ssu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
-
-# Testbench on the ECO's patched sources
-bench-eco: eco-sources
-	$(SIGNOFF_RUN) -D eco_dir=$(ECO_DIR) signoff/mayfly_ssu_eco.toml --only design,bench --out $(SIGNOFF_OUT)/ci-bench-eco
 
 # Constraints of each level against its synthesized netlist
 early: early-port early-top
@@ -82,14 +77,12 @@ layout: layout-port layout-top
 
 # Full sign-off of every level, partition first, then the project's own
 # checks of the routed levels
-signoff: signoff-port signoff-top signoff-eco
+signoff: signoff-port signoff-top
 	MAKE="$(MAKE)" scripts/run_own_checks.sh
 signoff-port: layout-port
 	$(SIGNOFF_RUN) signoff/ssu_port.toml
 signoff-top: layout-top signoff-port
 	$(SIGNOFF_RUN) signoff/mayfly_ssu.toml
-signoff-eco: layout-eco signoff-port
-	$(SIGNOFF_RUN) -D eco_dir=$(ECO_DIR) signoff/mayfly_ssu_eco.toml
 
 # Test command: every step runs, and the last line counts passes and failures
 ci:

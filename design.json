@@ -203,6 +203,7 @@
       "+test=hold_full",
       "+test=retire_core_reset",
       "+test=registers",
+      "+test=refusal",
       "+test=random +seed=1",
       "+test=capture"
     ]

@@ -14,12 +14,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func_full func_reduced scan_shift
 PORT_HANDOFF := $(HANDOFF)/ssu_port
 TOP_HANDOFF := $(HANDOFF)/mayfly_ssu
-ECO_HANDOFF := $(HANDOFF)/mayfly_ssu_eco
-HANDOFF_LEVELS := ssu_port mayfly_ssu mayfly_ssu_eco
-
-# The ECO'd top is the top in every setting and constraint, and its views
-# stand beside release 1.2's under a name of their own
-constraint_level = $(if $(filter mayfly_ssu_eco,$(1)),mayfly_ssu,$(1))
+HANDOFF_LEVELS := ssu_port mayfly_ssu
 
 # Views of one level, by file name
 handoff_views = $(1).gds $(1).lef $(1).v \
@@ -29,7 +24,6 @@ handoff_views = $(1).gds $(1).lef $(1).v \
 # Timing views of the hardened blocks, which the top's sessions read
 BLOCK_LIBS_ssu_port :=
 BLOCK_LIBS_mayfly_ssu = $(PORT_HANDOFF)/ssu_port_$(1).lib
-BLOCK_LIBS_mayfly_ssu_eco = $(PORT_HANDOFF)/ssu_port_$(1).lib
 
 # The hand-off SDC can be seen to fail its comparison with
 # HANDOFF_SDC_ARGS='--drop ^set_case_analysis', which leaves the mode's case
@@ -88,7 +82,7 @@ $(HANDOFF_WORK)/ssu_port/view.sdc: $(call handoff_sums,scripts/handoff/layout_cu
 	python3 scripts/handoff/layout_current.py --stamps $(LAYOUT)/sums --target $(PORT_VIEWS)/abstract.sdc $(SDC_ssu_port)
 	cp $(PORT_VIEWS)/abstract.sdc $@
 
-$(HANDOFF_WORK)/mayfly_ssu/view.sdc $(HANDOFF_WORK)/mayfly_ssu_eco/view.sdc: $(call handoff_sums,$(SDC_mayfly_ssu))
+$(HANDOFF_WORK)/mayfly_ssu/view.sdc: $(call handoff_sums,$(SDC_mayfly_ssu))
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $(SDC_mayfly_ssu) > $@.new
 	mv $@.new $@
@@ -153,10 +147,10 @@ endef
 # corner alone; only then is it handed off.
 define mode_views
 $(3)/written.sdc $(3)/committed.tsv $(3)/committed_read.log $(HANDOFF_WORK)/$(1)/logs/$(2)_committed.log &: \
-    $(call handoff_sums,$(call mode_inputs,$(1)) constraints/$(call constraint_level,$(1))/$(2).sdc \
-    $(shell sed -n 's/^source[[:space:]]\+//p' constraints/$(call constraint_level,$(1))/$(2).sdc)) $(call layout_sums,$(LAYOUT)/$(1)/final.odb)
+    $(call handoff_sums,$(call mode_inputs,$(1)) constraints/$(1)/$(2).sdc \
+    $(shell sed -n 's/^source[[:space:]]\+//p' constraints/$(1)/$(2).sdc)) $(call layout_sums,$(LAYOUT)/$(1)/final.odb)
 	@mkdir -p $(3)
-	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE_SDC=constraints/$(call constraint_level,$(1))/$(2).sdc READ_LOG=$(3)/committed_read.log SLACK_TABLE=$(3)/committed.tsv OUT_SDC=$(3)/written.sdc,$(2)_committed,$(3)/written.sdc $(3)/committed.tsv)
+	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE_SDC=constraints/$(1)/$(2).sdc READ_LOG=$(3)/committed_read.log SLACK_TABLE=$(3)/committed.tsv OUT_SDC=$(3)/written.sdc,$(2)_committed,$(3)/written.sdc $(3)/committed.tsv)
 
 $(3)/handoff.sdc: $(call handoff_sums,scripts/handoff/flat_sdc.py $(3)/written.sdc) $(HANDOFF_WORK)/sdc_args.txt
 	python3 scripts/handoff/flat_sdc.py --title "$(1), mode $(2), on the routed netlist" $(HANDOFF_SDC_ARGS) \
@@ -215,18 +209,15 @@ $(TOP_CLOCK_REPORTS)/summary.txt: $(call handoff_sums,scripts/handoff/clock_repo
 	python3 scripts/handoff/clock_reports.py $(CLOCK_REPORT_ARGS) --reports $(HANDOFF_WORK)/checks/clock-reports \
 	  --make-status $$status --out $(TOP_CLOCK_REPORTS)
 
-.PHONY: handoff handoff-port handoff-top handoff-eco handoff-clocks
+.PHONY: handoff handoff-port handoff-top handoff-clocks
 handoff-port: $(PORT_HANDOFF)/manifest.txt
 	@cat $<
 
 handoff-top: $(TOP_HANDOFF)/manifest.txt
 	@cat $<
 
-handoff-eco: $(ECO_HANDOFF)/manifest.txt
-	@cat $<
-
 handoff-clocks: $(TOP_CLOCK_REPORTS)/summary.txt
 	@cat $<
 
-handoff: handoff-port handoff-top handoff-clocks handoff-eco
+handoff: handoff-port handoff-top handoff-clocks
 	@grep -h "^sdc compare" $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(mode)/compare.txt))

@@ -31,9 +31,6 @@ run_step() {
 # Bench on the RTL and its mutants
 run_step bench-mutants $make_command bench-mutants
 
-# Bench on the ECO's patched sources
-run_step bench-eco $make_command bench-eco
-
 # Partition layout through global placement, and the stitched netlist
 # proved against the RTL
 run_step global-place-port $make_command global-place-port

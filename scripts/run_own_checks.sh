@@ -30,14 +30,7 @@ run_check combined-ir $make_command combined-ir
 run_check remap-cycle $make_command remap-cycle
 run_check latency $make_command latency
 run_check retire-six $make_command retire-six
-
-# The ECO'd top, on the checks that its change can touch
-eco_layout=build/layout/mayfly_ssu_eco
-run_check scan-shift-eco $make_command scan-shift LEVEL=mayfly_ssu SCAN_SHIFT_LAYOUT=$eco_layout CHECKS=build/checks/eco
-run_check xprop-eco $make_command xprop-top XPROP_TOP_NETLIST=$eco_layout/final.v CHECKS=build/checks/eco
 run_check refusal-last $make_command refusal-last
-run_check port-buffers-eco $make_command port-buffers-top PORT_BUFFERS_TOP_DEF=$eco_layout/final.def
-run_check flat-timing-eco $make_command flat-timing TOP_SIGNOFF=build/signoff/mayfly_ssu_eco CHECKS=build/checks/eco
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "own checks: failed: ${failed[*]}"

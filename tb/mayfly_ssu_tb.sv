@@ -14,7 +14,7 @@ module mayfly_ssu_tb;
   localparam logic [15:0] REG_RETIRED = 16'h0014;
   localparam logic [15:0] REG_WALK_STATUS = 16'h0018;
   localparam logic [15:0] REG_WALK_MOVED = 16'h001C;
-  localparam logic [31:0] ID_VALUE = 32'h4D53_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4D53_0002;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -447,6 +447,8 @@ module mayfly_ssu_tb;
       "hold_full": test_hold_full();
       "retire_core_reset": test_retire_core_reset();
       "registers": test_registers();
+      "refusal": test_refusal();
+      "refusal_last": test_refusal_last();
       "capture": test_capture();
       "random": test_random_mix();
       default: report_error($sformatf("unknown test %s", test_name));
@@ -1486,6 +1488,152 @@ module mayfly_ssu_tb;
     wait_moved(8, 20000);
     expect_reg(REG_WALK_STATUS, 32'h3, 32'h3, "refusal flag kept during the walk");
     wait_core(200);
+  endtask
+
+  // Refusal flag and reason, read together in one access
+  task automatic expect_refusal(input logic [1:0] reason, input string what);
+    logic [31:0] status;
+    read_reg(REG_WALK_STATUS, status);
+    if (status[1] !== (reason != 2'd0) || status[4:3] !== reason) begin
+      report_error($sformatf("%s: WALK_STATUS[1] reads %b and [4:3] reads %0d, expected %b and %0d",
+                             what, status[1], status[4:3], reason != 2'd0, reason));
+    end else begin
+      $display("%t: %s: refused %b, reason %0d", $realtime, what, status[1], status[4:3]);
+    end
+  endtask
+
+  // Write a retire command that must be refused, and see nothing else change
+  task automatic refuse_retire(input logic [2:0] stack, input logic [1:0] reason, input string what);
+    logic [31:0] stack_before;
+    read_reg(REG_RETIRE, stack_before);
+    write_reg(REG_RETIRE, 32'h8000_0000 | 32'(stack));
+    expect_refusal(reason, what);
+    expect_reg(REG_RETIRE, 32'h7, stack_before, {what, ", retiring stack"});
+    expect_reg(REG_RETIRED, 32'hFF, {24'b0, reference.retired}, {what, ", retired mask"});
+  endtask
+
+  // Register reset alone, and the refusal bits in the first access after it
+  task automatic pulse_register_reset(input string what);
+    logic [31:0] status;
+    @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b0;
+    $display("%t: rst_reg_n asserted", $realtime);
+    repeat (10) @(posedge clk_reg);
+    #(1.5 * core_period);
+    rst_reg_n = 1'b1;
+    u_registers.access_now(1'b0, REG_WALK_STATUS, '0, status);
+    if (status[1] !== 1'b0 || status[4:3] !== 2'd0) begin
+      report_error($sformatf("%s: WALK_STATUS[1] reads %b and [4:3] reads %0d in the first access after the register reset, expected 0 and 0",
+                             what, status[1], status[4:3]));
+    end
+    repeat (30) @(posedge clk_reg);
+  endtask
+
+  // Stack controllers that answer at once, to shorten whole walks
+  function automatic void quick_stacks();
+    for (int s = 0; s < STACKS; s++) begin
+      cmd_ready_percent[s] = 100;
+      wr_ready_percent[s] = 100;
+      rsp_gap_percent[s] = 0;
+      latency_min[s] = 1;
+      latency_max[s] = 2;
+    end
+  endfunction
+
+  // Refusal reasons that arise with at most one stack retired
+  task automatic test_refusal();
+    pool_random(256);
+    gap_percent = 60;
+    traffic_on = 1'b1;
+    wait_core(200);
+    expect_refusal(2'd0, "after power-on reset");
+
+    // Busy alone, also for the stack that the walk retires
+    retire(3'd4);
+    expect_refusal(2'd0, "retire of stack 4 accepted");
+    refuse_retire(3'd6, 2'd1, "retire of stack 6 during the walk of stack 4");
+    write_reg(REG_RETIRE, 32'h0000_0006);
+    expect_refusal(2'd1, "retire write without start after a refusal");
+    refuse_retire(3'd4, 2'd1, "retire of stack 4 during its own walk");
+
+    // Core and stack resets keep the refusal
+    pulse_core_reset(20);
+    expect_refusal(2'd1, "core reset after a refusal");
+    pulse_stack_reset(1, 16);
+    wait_core(60);
+    expect_refusal(2'd1, "reset of stack 1 after a refusal");
+
+    // Register reset clears it, and the next refusal sets it again
+    pulse_register_reset("register reset after a refusal");
+    expect_refusal(2'd0, "register reset after a refusal");
+    expect_reg(REG_WALK_STATUS, 32'h5, 32'h5, "walk busy after the register reset");
+    refuse_retire(3'd6, 2'd1, "retire of stack 6 after the register reset");
+
+    // Walk to the end without traffic, which leaves the refusal as it was
+    traffic_on = 1'b0;
+    quick_stacks();
+    wait_walk(80000.0);
+    expect_refusal(2'd1, "end of the walk of stack 4");
+    controller_defaults();
+    traffic_on = 1'b1;
+
+    // Already retired alone
+    refuse_retire(3'd4, 2'd2, "retire of retired stack 4");
+    write_reg(REG_RETIRE, 32'h0000_0002);
+    expect_refusal(2'd2, "retire write without start after a refusal");
+
+    // An accepted command clears the reason
+    retire(3'd2);
+    expect_refusal(2'd0, "retire of stack 2 accepted after a refusal");
+
+    // Busy and already retired give the lower code
+    refuse_retire(3'd4, 2'd1, "retire of retired stack 4 during the walk of stack 2");
+    pulse_core_reset(20);
+    expect_refusal(2'd1, "core reset after a refusal with two reasons");
+    wait_moved(4, 20000);
+  endtask
+
+  // Seven whole walks, in the order that moves the fewest groups, so that
+  // one stack is left. This takes about 434 us of simulated time, far more
+  // than the other runs together, so it is not one of the sign-off runs.
+  task automatic test_refusal_last();
+    logic [2:0] order[7] = '{3'd0, 3'd2, 3'd4, 3'd6, 3'd1, 3'd5, 3'd3};
+    watchdog_ns = 1000000.0;
+    pool_random(256);
+    gap_percent = 40;
+    traffic_on = 1'b1;
+    wait_core(1000);
+    traffic_on = 1'b0;
+    wait_core(200);
+    quick_stacks();
+
+    // Retire every stack but 7
+    foreach (order[i]) begin
+      retire(order[i]);
+      if (i == 6) begin
+        refuse_retire(3'd7, 2'd1, "retire of stack 7 during the walk of stack 3, with both not retired");
+        refuse_retire(3'd0, 2'd1, "retire of retired stack 0 during the walk of stack 3");
+      end
+      wait_walk(400000.0);
+    end
+
+    // Last stack alone, and already retired with one stack left
+    refuse_retire(3'd7, 2'd3, "retire of stack 7, the last stack not retired");
+    refuse_retire(3'd3, 2'd2, "retire of retired stack 3 with one stack left");
+    refuse_retire(3'd7, 2'd3, "second retire of stack 7");
+
+    // Core reset keeps the reason and register reset clears it
+    pulse_core_reset(20);
+    expect_refusal(2'd3, "core reset after a last-stack refusal");
+    pulse_register_reset("register reset after a last-stack refusal");
+    expect_refusal(2'd0, "register reset after a last-stack refusal");
+    expect_reg(REG_RETIRED, 32'hFF, 32'h7F, "retired mask after the register reset");
+
+    // Every request now goes to stack 7
+    controller_defaults();
+    traffic_on = 1'b1;
+    wait_core(1000);
   endtask
 
   // Stop the functional clocks low, then hand every tree to clk_scan while

@@ -193,7 +193,7 @@ LAYOUT ?= build/layout
 SCAN_SHIFT_ARGS ?=
 SCAN_SHIFT_BREAK ?=
 SCAN_SHIFT := $(CHECKS)/scan-shift/$(LEVEL)
-# The ECO'd top gives its own layout folder here
+# Another layout folder may be given here
 SCAN_SHIFT_LAYOUT ?= $(LAYOUT)/$(LEVEL)
 SCAN_SHIFT_NETLIST = $(if $(SCAN_SHIFT_BREAK),$(SCAN_SHIFT)/final_broken.v,$(SCAN_SHIFT_LAYOUT)/final.v)
 
@@ -268,15 +268,13 @@ xprop-top: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	  $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop-top/files.f
 	$(call run_check,xprop-top,xprop_tb,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST) $(XPROP_ARGS),XPROP PASS)
 
-# Refusal of a retire command for the last stack that is not retired, on
-# the ECO's patched sources. It needs seven whole walks, 434 us of simulated
+# Refusal of a retire command for the last stack that is not retired
+# (revision 2's reason 3). It needs seven whole walks, 434 us of simulated
 # time and about 50 s in the sign-off bench's simulator, more than its runs
 # may take together, so it runs here. It fails on release 1.2's register
 # block, which has no reason field.
 .PHONY: refusal-last
-refusal-last: $(ECO_DIR)/design.json
+refusal-last:
 	@mkdir -p $(CHECKS)/refusal-last
-	@python3 -c 'import json; d = json.load(open("$(ECO_DIR)/design.json")); \
-	  print("\n".join([m["model"] for m in d["macros"] if "/macros/" in m["model"]] + d["files"] \
-	  + ["sim/kit_cells.sv"] + d["bench"]["files"]))' > $(CHECKS)/refusal-last/files.f
+	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/refusal-last/files.f
 	$(call run_check,refusal-last,mayfly_ssu_tb,$(CHECKS)/refusal-last/files.f,+test=refusal_last +period_ns=1.0,BENCH PASS)
