@@ -26,10 +26,3 @@ endef
 
 $(foreach level,ssu_port mayfly_ssu,$(eval $(call synth_level,$(level))))
 
-# Synthesize the top of the ECO's patched sources, from inside the copy
-ifdef ECO_SRC
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(call sums,$(SYNTH_SCRIPT))
-	@mkdir -p $(@D)
-	cd $(ECO_SRC) && $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) mayfly_ssu $(abspath $(@D)) 2>&1 | tee $(abspath $(@D))/synth.log
-	@cat $(@D)/counts.txt
-endif
