@@ -385,6 +385,30 @@ Partitions route on M1 to M5, and their power pins are on M5. The top routes
 signals up to M7 and crosses the partitions on M6 and M7. M8 and M9 carry only
 power.
 
+Top repair
+~~~~~~~~~~
+
+Release 1.2's top carried 13,326 repair buffers (power-hold-1), nearly all
+from the repair after global placement, which draw 12.16 mW. They sit on
+nets that cross the strip: the request data fanning out from the dispatch
+stage to eight partitions, the response merge, whose stages spread along
+the whole strip, and the broadcast nets (``scan_en``, ``test_mode`` and the
+resets). The layout fixes each at its cause:
+
+- The dispatch stage stays fenced at the middle of the strip, and each
+  response merge stage is fenced between the partitions that it merges, so
+  that a stage sits beside the pins it serves.
+- The repair's longest wire is derived from the layer's RC and the slew
+  limit. On M4 and M5 (about 20 ohm and 0.18 fF per um) a wire's own slew
+  reaches half of the top's 320 ps limit at about 200 um, so a wire up to
+  200 um needs no buffer for length and the repair is told so.
+- Long nets take fewer and stronger buffers (up to BUFx12 and BUFx16f).
+- The broadcast nets get one buffer tree each, built after placement like
+  a clock tree with its leaves at each partition's pins, in place of
+  repair buffers strung along the strip.
+
+The targets of release 1.4 are in Power, below.
+
 Power
 -----
 
@@ -465,6 +489,37 @@ middle row, so it reads low over the partitions (1.43% where sign-off read
 2.82%, top-route-3 and top-signoff-2): it guards the grid's connections and
 the top's own cells, and the partitions' share is judged at sign-off.
 
+Area and power of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a new layout of both levels in the same outline, with the
+clock gates, the hold repair and the top's repair above. Its targets:
+
+=========================================== ================ =============
+Figure                                      Release 1.2      Target
+=========================================== ================ =============
+Partition power (sign-off workload)         15.98 mW         10.0 mW
+Block power (top and eight partitions)      185.5 mW         130 mW
+Partition cell area                         5,931.6 um2      5,000 um2
+Top cell area                               7,123.7 um2      6,000 um2
+Partition utilization after placement       62.5%            60.0%
+Hold buffers, partition and top             8,887 and 10,943 3,000 and 4,000
+Repair buffers, top                         13,326           6,000
+=========================================== ================ =============
+
+Each is a bound, not to be exceeded. The block figure is eight partitions,
+the 10.5 mW that sign-off adds to the SRAMs and the top's own cells, so at
+10.0 mW a partition the top's own cells may draw 39.5 mW, 7.6 mW less than
+release 1.2's 47.1 mW. Removing a gated flop's feedback multiplexer saves
+about 0.13 um2 on each of some 6,000 bits a partition, which is most of the
+partition's area target. The utilization after placement is judged without
+a tolerance.
+
+The specification's estimate of about 202,000 placed cells for the block
+was low: release 1.2 placed 361,832 (power-hold-1), of which about 30% were
+hold and repair buffers. Release 1.4's count is given beside that estimate
+in its record.
+
 Margins
 -------
 
@@ -490,6 +545,72 @@ insertion stays near 350 ps or less. Stack inputs may change at the pin edge,
 so their hold needs about one insertion delay of delay cells, which the 825 ps
 of setup room on those inputs allows. Fabric and register budgets count from
 the mean clock arrival at the registers.
+
+Hold repair
+~~~~~~~~~~~
+
+Sign-off checks hold at every corner with 10 ps of hold uncertainty on
+every clock, and the layout's own constraints carry the same 10 ps. Any
+margin on top of it is the layout's, and it is kept only where something
+can change between a level's own timing and its timing in the block, or
+between the layout's timer and sign-off's:
+
+=============================== ========= =======================================================
+Paths                           Margin    Derivation
+=============================== ========= =======================================================
+Partition, register to          6 ps      Flat timing inside the top reads hold 4 to 6 ps worse
+register inside one tree                  than the partition alone, because the top's tree drives
+                                          the partition's clock pins with its own slew where the
+                                          partition alone sees an ideal driver. The clock tree
+                                          stage and the routed repair both repair to it.
+Partition, between the two      10 ps     In shift the core tree takes ``clk_scan`` behind the
+shift clocks (``clk_scan`` and            top's ``clk_core`` tree and the stack trees take it at
+``clk_scan_core``), each way              ``clk_scan``, so the partition can't know the skew
+                                          between its two pins. The top's scan balance centres
+                                          each copy's window and holds the two pins within
+                                          10 ps of each other; release 1.3's clock ECO brought
+                                          u_port2's and u_port6's windows to within 2 ps of
+                                          centre at FF (release-3). The uncertainty
+                                          between the two clocks is therefore 20 ps in the
+                                          layout's constraints, 10 ps over sign-off's.
+Stack and scan inputs           35 ps     The layout times its fast corner with the slow
+(earliest arrival)                        library's port driver, whose slower edge read hold at
+                                          these inputs about 30 ps better than sign-off's,
+                                          so their earliest arrival is taken 35 ps
+                                          before the edge. This is a budget, not a repair margin.
+Top, register to register       6 ps      The top's routed repair on its own extraction, as in
+and into the partitions                   the partition.
+=============================== ========= =======================================================
+
+Release 1.3 repaired hold with 20 ps more uncertainty at the partition's
+clock tree stage, 15 ps in its routed repair and 30 ps between the shift
+clocks, and these stacked on the 10 ps of sign-off: 8,887 hold buffers a
+partition (715 um2, 8.7 points of its utilization) and 10,943 at the top
+(power-hold-1).
+
+Most of the count is set by what a buffer pads, not by the margin:
+
+- Scan chains are stitched again after the clock tree, in the order of
+  the leaf buffers and gates that clock each flop and by place within each
+  leaf, so that neighbours in a chain share a leaf and the shift path from
+  one flop's output to the next flop's scan input sees no skew. A chain
+  still never crosses a tree.
+- Hold repair may use the library's hold buffers HB1xp67 to HB4xp67, which
+  leave the list of cells that the layout may not use for hold repair
+  alone. They are built for delay, so one of them stands in for a chain
+  of ordinary buffers, and a stack input that needs one insertion delay of
+  padding takes a few cells where it took about sixteen. Their pin access
+  and DRC are checked at the partition first.
+- Stack inputs are padded by about one stack tree insertion, because their
+  budget counts from the stack clock at the pin with a hold time of 0 ps
+  outside. The input registers take the earliest leaves of the stack tree
+  that the 80 ps skew target allows, and the rest is padded with hold
+  buffers.
+- The top's per-copy chains of delay cells on each partition's
+  ``clk_scan`` branch stay. The partition's two test clock entries are fed
+  by two different trees of the top, ``clk_scan`` directly and the core
+  tree's 455 ps behind the core clock mux, so no tree inside the partition
+  can balance them; only the top sees both arrivals.
 
 FIFO depth
 ~~~~~~~~~~
