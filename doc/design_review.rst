@@ -131,3 +131,59 @@ L-12  The ECO's changed nets, routed alone with every other wire   minor    Drop
       near them held, passed the router's count but left 18                 rerouted nets over the patch's count stay an open goal.      pending list
       end-of-line and spacing faults against the held wires.
 ===== ============================================================ ======== ============================================================ ==============================================
+
+Review of release 1.4's plan
+----------------------------
+
+The plan of release 1.4 (clock gates, hold repair and the top's repair) was
+reviewed before its RTL and layout. R4-1 to R4-5 were found by a review of the
+job's plan, R4-6 to R4-10 by a reviewer who had only the plan, the interface
+document and the job's targets.
+
+===== ============================================================ ======== ============================================================ ==============================================
+ID    Failing case                                                 Severity Fix                                                          Test or run
+===== ============================================================ ======== ============================================================ ==============================================
+R4-1  An ICGx1 driving a 288-flop FIFO word breaks the 60 ps clock serious  Gates stand at the leaf stage, copied once a leaf cluster    make stack-skew and make clk-core-skew on the
+      slew limit, and the clock tree stage builds trees only on             and sized by load from ICGx1 to ICGx5, and every gated net   routed layout; sign-off clock slew
+      the nets it is given, so gated nets get no tree or an                 is given to the clock tree stage with the root nets, which
+      unbalanced one. A gate and a buffer level add about 70 ps:            balances them against the rest.
+      stack insertion 292 + 70 = 362 ps against 350.
+R4-2  scan_shift.sdc holds scan_en at 1 and the timer passes no    serious  Every own timer session in shift puts the case on the scan   a failing run of each own timer check on a
+      clock edge through a gate whose enable is held at 1, so               flops' scan-enable pins, leaves the gates' test enables      constraint that leaves gated flops unclocked
+      about 6,200 of each copy's 8,164 registers would be                   free, and fails on any unclocked register or unconstrained
+      unclocked in the flat check, make scan-windows and the scan           endpoint.
+      balance, which report only worst slack.
+R4-3  ssu_port_stack.data_last_q (stkN_wr_last) resets             serious  A gated group that holds a synchronously reset flop opens    make xprop, sampling every stack, fabric and
+      synchronously and loads on data_load, which stays 0 during            during that domain's reset, or the flop stays out of the     register output after each domain's reset
+      rst_stk_n, so a gate on data_load never opens in reset: from          group.                                                       alone from an unknown start
+      an unknown start the output stays X, and after a stack reset
+      alone it keeps the last beat's 1.
+R4-4  Taking revision 2 into the sources makes patch --forward     serious  One commit applies the patch and takes the ECO stage, its    make ci from a clean clone before that commit
+      exit 1, so the ECO stage breaks make ci and make signoff,             configuration, its bench and its hand-off out of the build;  landed
+      refusal-last reads the ECO's design file, and make handoff            refusal-last runs on the design's own sources.
+      depends on handoff-eco.
+R4-5  Cutting the partition's scan hold margin to zero fails flat: serious  The partition repairs register-to-register hold to 6 ps,     make flat-timing in scan_shift at FF on the
+      release 1.3 repaired those paths to 15 ps and signed off at           derived from that difference (design plan, Hold repair).     new layout
+      +12.3 ps, and flat timing reads hold inside a partition 4 to
+      6 ps worse, so ends repaired to the sign-off's uncertainty
+      alone land near -2 to -6 ps at FF.
+R4-6  An input buffer slot or ingress entry gated as one group on  serious  A gated group holds only flops that had exactly the same     locked bench with both beats differing;
+      one enable takes the second beat into the header and beat 0           load enable; header and beat 0 load on the first beat, beat  equivalence of the gated netlist with the RTL
+      flops, which lost their feedback multiplexers: wrong                  1 on the second.
+      address, ID and bytes.
+R4-7  Deriving the partition's outline again from the smaller      serious  The partition keeps its frozen outline (57.456 x 143.100 um) make check-floorplan-port; sign-off goal
+      netlist shrinks it, lands near 62.5% again after placement            and the top its locked box; the floorplan check bounds the   die_area_um2
+      and moves the top's outline, grid and fences.                         placed utilization at 60.0% with no tolerance.
+R4-8  Moving the stack input registers to the earliest leaves that serious  The input registers stay among the ordinary leaves, and the  make stack-skew in both rates at SS and FF;
+      80 ps of skew allows spends the whole skew target, and after          inputs are padded with the library's hold buffers.           sign-off hold at FF
+      routing one rate reads over 80 ps, while the paths from
+      those registers lose the same skew at FF.
+R4-9  At the sign-off workload (one request every 2 ns at the      moderate At the top only groups whose enable is high on under half    power from the sign-off workload with the
+      fabric) the dispatch stage loads on nearly every edge and             the workload's edges are gated; the rest keep their          gates' enable duty; sign-off clock gating
+      the ingress, hold check and merge entries on half or more,            multiplexers, and the top's power comes mainly from its      slack in func_full at SS
+      so gates there save little power and take about 30 ps from            repair and hold buffers.
+      enables on the dispatch path.
+R4-10 Removing hold and repair buffers and feedback multiplexers   minor    The share is counted on the routed layouts after the last    SLVT count on release 1.4's routed layouts
+      shrinks the instance count under the SLVT share, so a level           threshold swap; release 1.2 stood at 0.48% and 0.60% (power-
+      near 22% would pass 32%.                                              hold-1).
+===== ============================================================ ======== ============================================================ ==============================================

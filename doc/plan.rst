@@ -214,7 +214,10 @@ stop toggling their clock pins while they hold. A port takes one request
 every 16 ns on average, so each group below loads on a few percent of the
 core edges at the sign-off's workload.
 
-The groups, each gated on its own load enable:
+A group holds only flops that had exactly the same load enable, so that a
+flop that loads on another edge keeps its value: a slot's header and first
+beat load on the first beat, its second beat on the second. The groups,
+each gated on its own load enable:
 
 - each word of the command, write-data and read-data FIFOs, enabled by a
   push to that word, on the FIFO's write side (the core tree for the
@@ -225,10 +228,14 @@ The groups, each gated on its own load enable:
   by the allocation of that entry
 - the egress's beat, second-half, fetch and output data registers, each
   enabled by its load
-- at the top, the ingress's request entries, the dispatch stages' data and
-  address, the hold check's slot beats, the hold buffer's replay header,
-  and the response merge stages' main and skid beats and output entries,
-  each enabled by the load of that entry or stage
+- at the top, those of the ingress's request entries, the dispatch
+  stages' data and address, the hold check's slot beats, the hold buffer's
+  replay header, and the response merge stages' main and skid beats and
+  output entries whose enable is high on under half of the edges at the
+  sign-off's workload. The fabric brings one request every 2 ns, so a
+  stage that every request passes loads on nearly every edge, where a gate
+  saves little and takes a leaf stage from its enable path; such a stage
+  keeps its multiplexers.
 
 Registers that load nearly every edge, counters, state machines, valids,
 flags and synchronizers stay as they are. The stack pin registers (command,
@@ -513,7 +520,9 @@ the 10.5 mW that sign-off adds to the SRAMs and the top's own cells, so at
 release 1.2's 47.1 mW. Removing a gated flop's feedback multiplexer saves
 about 0.13 um2 on each of some 6,000 bits a partition, which is most of the
 partition's area target. The utilization after placement is judged without
-a tolerance.
+a tolerance. The partition keeps release 1.2's outline (57.456 x
+143.100 um) and the top its box, so the smaller netlist lowers the
+partition's utilization rather than its footprint.
 
 The specification's estimate of about 202,000 placed cells for the block
 was low: release 1.2 placed 361,832 (power-hold-1), of which about 30% were
@@ -603,9 +612,9 @@ Most of the count is set by what a buffer pads, not by the margin:
   and DRC are checked at the partition first.
 - Stack inputs are padded by about one stack tree insertion, because their
   budget counts from the stack clock at the pin with a hold time of 0 ps
-  outside. The input registers take the earliest leaves of the stack tree
-  that the 80 ps skew target allows, and the rest is padded with hold
-  buffers.
+  outside. The input registers stay among the ordinary leaves, because an
+  earlier leaf would spend the 80 ps skew target and move the same hold
+  onto the paths that leave them, and the pad is made of hold buffers.
 - The top's per-copy chains of delay cells on each partition's
   ``clk_scan`` branch stay. The partition's two test clock entries are fed
   by two different trees of the top, ``clk_scan`` directly and the core

@@ -187,6 +187,21 @@ $(LAYOUT)/%/placed.png: $(LAYOUT)/%/6_detail_place.odb scripts/layout_picture.tc
 	  BLOCK_LEFS="$(if $(filter mayfly_ssu,$*),$(PORT_VIEWS)/ssu_port.lef)" \
 	  openroad -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
 
+# Hold and repair buffers of each final layout against the bounds in the
+# level's settings. It can be seen to fail with BUFFER_COUNT_ARGS=--hold-limit=10.
+BUFFER_COUNT_ARGS ?=
+
+$(LAYOUT)/%/buffer_count.txt: $(LAYOUT)/%/final.odb scripts/count_buffers.py flow/%/settings.tcl FORCE_BUFFER_COUNT
+	python3 scripts/count_buffers.py --level $* --def $(LAYOUT)/$*/final.def $(BUFFER_COUNT_ARGS) | tee $@.new
+	mv $@.new $@
+	@grep -qx 'BUFFER COUNT PASS' $@
+
+.PHONY: FORCE_BUFFER_COUNT check-buffers check-buffers-port check-buffers-top
+FORCE_BUFFER_COUNT:
+check-buffers-port: $(LAYOUT)/ssu_port/buffer_count.txt
+check-buffers-top: $(LAYOUT)/mayfly_ssu/buffer_count.txt
+check-buffers: check-buffers-port check-buffers-top
+
 .PHONY: check-floorplan check-floorplan-port check-floorplan-top layout-pictures
 check-floorplan-port: $(LAYOUT)/ssu_port/floorplan_check.txt
 check-floorplan-top: $(LAYOUT)/mayfly_ssu/floorplan_check.txt

@@ -317,13 +317,18 @@ def main():
     sram_area = sum(area(c["master"]) for c in srams.values())
     own_area = die_area - partition_area
     utilization = (cell_area + sram_area) / own_area
-    target = float(settings["utilization_target"])
-    tolerance = float(settings["utilization_tolerance"])
     print(f"  outline {die_area:.1f} um2, partitions {partition_area:.1f} um2, "
           f"cells {cell_area:.1f} um2, SRAMs {sram_area:.1f} um2")
-    check.result(abs(utilization - target) <= tolerance,
-                 f"utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
-                 f"(within {100 * tolerance:.0f} points)")
+    if "utilization_limit" in settings:
+        limit = float(settings["utilization_limit"])
+        check.result(utilization <= limit,
+                     f"utilization {100 * utilization:.2f}% against at most {100 * limit:.1f}%")
+    else:
+        target = float(settings["utilization_target"])
+        tolerance = float(settings["utilization_tolerance"])
+        check.result(abs(utilization - target) <= tolerance,
+                     f"utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
+                     f"(within {100 * tolerance:.0f} points)")
 
     # Outline shape of the top: an L with a 2:1 box and a notch of about a third
     xs = [p[0] for p in die]

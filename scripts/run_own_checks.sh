@@ -28,6 +28,7 @@ run_check clk-core-skew $make_command clk-core-skew
 run_check stack-skew $make_command stack-skew
 run_check combined-ir $make_command combined-ir
 run_check remap-cycle $make_command remap-cycle
+run_check buffer-count $make_command check-buffers
 run_check latency $make_command latency
 run_check retire-six $make_command retire-six
 run_check refusal-last $make_command refusal-last

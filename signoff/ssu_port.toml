@@ -145,3 +145,12 @@ reason = "branch enables of the glitch-free rate mux, each synchronized into its
 top = "ssu_port_tb"
 files = ["tb/port/ssu_port_tb.sv"]
 plusargs = ["+test=drain", "+test=stack_reset", "+test=flush_abort"]
+
+# Area and power of release 1.4 (design plan, Area and power of release 1.4)
+[[goal]]
+figure = "power_mw"
+max = 10.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5000

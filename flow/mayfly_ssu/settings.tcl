@@ -227,6 +227,9 @@ set eco_hold_margin 15
 # Sign-off's extraction has read the top's worst setup 3 to 10 ps better
 # than the flow's own (top-signoff-5, this layout), so 5 ps keeps room.
 set eco_setup_margin 5
+# Bounds on the hold and repair buffers of the final layout
+set hold_buffer_limit 4000
+set repair_buffer_limit 6000
 
 # Placement
 set global_place_options {}

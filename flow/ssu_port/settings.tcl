@@ -10,7 +10,8 @@ set tap_distance 25
 
 # Floorplan
 set utilization_target 0.60
-set utilization_tolerance 0.04
+# Bound on the placed utilization, with no tolerance
+set utilization_limit 0.60
 # Height over width, so that the row of eight fills the south leg of the
 # top's 2:1 box with a notch of a third, at the first synthesis's areas
 set footprint_aspect 2.49
@@ -88,6 +89,8 @@ set eco_hold_margin 15
 # Repair slew and load in the ECO too. At the top the same repair buffered
 # the long buses and left incremental routing with 156,425 violations.
 set eco_repair_design 1
+# Bound on the hold buffers of the final layout
+set hold_buffer_limit 3000
 
 # Routing
 set routing_adjustment 0.25
