@@ -5,13 +5,24 @@
 module xprop_tb;
 
   localparam int STACKS = 8;
-  localparam int STACK_SIGNALS = 5;
-  localparam int SIGNALS = 6 + STACK_SIGNALS;
+  localparam int STACK_SIGNALS = 7;
+  localparam int SIGNALS = 7 + STACK_SIGNALS;
   localparam string NAMES [SIGNALS] = '{
-    "fab_req_ready", "fab_rsp_valid", "fab_rsp_last", "fab_rsp_err", "reg_ack", "reg_rdata while reg_ack",
-    "stkN_cmd_valid", "stkN_wr_valid", "stkN_wr_last", "stkN_rsp_ready", "stkN_rate"
+    "fab_req_ready", "fab_rsp_valid", "fab_rsp_last", "fab_rsp_err", "fab_rsp_id, data while valid",
+    "reg_ack", "reg_rdata while reg_ack",
+    "stkN_cmd_valid", "stkN_wr_valid", "stkN_wr_last", "stkN_rsp_ready", "stkN_rate",
+    "stkN_cmd_op, addr, tag while valid", "stkN_wr_data, strb while valid"
   };
   localparam logic [15:0] REGISTERS [7] = '{16'h0000, 16'h0004, 16'h0008, 16'h0010, 16'h0014, 16'h0018, 16'h001C};
+
+  // Outputs that may stay unknown, with the reason
+  localparam string UNCHECKED [5] = '{
+    "fab_rsp_id, fab_rsp_data while fab_rsp_valid is low: not reset, taken only with a beat",
+    "stkN_cmd_op, stkN_cmd_addr, stkN_cmd_tag while stkN_cmd_valid is low: not reset, taken only with a command",
+    "stkN_wr_data, stkN_wr_strb while stkN_wr_valid is low: not reset, taken only with a beat",
+    "reg_rdata while reg_ack is low: valid only while reg_ack is high",
+    "scan_out: chain outputs, which carry meaning only while shifting in test mode"
+  };
 
   ssu_check_env #(
     .READY_PERCENT (85),
@@ -25,12 +36,12 @@ module xprop_tb;
   realtime last_unknown [SIGNALS];
   bit      unknown_port [SIGNALS][STACKS];
 
-  function automatic void check(input int index, input int port, input logic [31:0] value);
+  function automatic void check(input int index, input int port, input logic [287:0] value);
     samples[index]++;
     if ($isunknown(value)) begin
       if (unknown[index] == 0) begin
         first_unknown[index] = $realtime;
-        $display("ERROR %t: %s%s unknown (%h)", $realtime, NAMES[index],
+        $display("ERROR %t: %s%s unknown (%0h)", $realtime, NAMES[index],
                  port < 0 ? "" : $sformatf(" of port %0d", port), value);
       end
       unknown[index]++;
@@ -41,21 +52,25 @@ module xprop_tb;
     end
   endfunction
 
-  // Sample every control output on the clock that receives it
+  // Sample every control output on the clock that receives it, and each
+  // data bus while its valid is high
   always @(posedge env.clk_core) begin
     if (checking) begin
-      check(0, -1, 32'(env.fab_req_ready));
-      check(1, -1, 32'(env.fab_rsp_valid));
-      check(2, -1, 32'(env.fab_rsp_last));
-      check(3, -1, 32'(env.fab_rsp_err));
+      check(0, -1, 288'(env.fab_req_ready));
+      check(1, -1, 288'(env.fab_rsp_valid));
+      check(2, -1, 288'(env.fab_rsp_last));
+      check(3, -1, 288'(env.fab_rsp_err));
+      if (env.fab_rsp_valid === 1'b1) begin
+        check(4, -1, 288'({env.fab_rsp_id, env.fab_rsp_data}));
+      end
     end
   end
 
   always @(posedge env.clk_reg) begin
     if (checking) begin
-      check(4, -1, 32'(env.reg_ack));
+      check(5, -1, 288'(env.reg_ack));
       if (env.reg_ack === 1'b1) begin
-        check(5, -1, env.reg_rdata);
+        check(6, -1, 288'(env.reg_rdata));
       end
     end
   end
@@ -63,11 +78,17 @@ module xprop_tb;
   for (genvar n = 0; n < STACKS; n++) begin : g_port
     always @(posedge env.clk_stk_full[n] or posedge env.clk_stk_red[n]) begin
       if (checking) begin
-        check(6, n, 32'(env.stk_cmd_valid[n]));
-        check(7, n, 32'(env.stk_wr_valid[n]));
-        check(8, n, 32'(env.stk_wr_last[n]));
-        check(9, n, 32'(env.stk_rsp_ready[n]));
-        check(10, n, 32'(env.stk_rate[n]));
+        check(7, n, 288'(env.stk_cmd_valid[n]));
+        check(8, n, 288'(env.stk_wr_valid[n]));
+        check(9, n, 288'(env.stk_wr_last[n]));
+        check(10, n, 288'(env.stk_rsp_ready[n]));
+        check(11, n, 288'(env.stk_rate[n]));
+        if (env.stk_cmd_valid[n] === 1'b1) begin
+          check(12, n, 288'({env.stk_cmd_op[n], env.stk_cmd_addr[n], env.stk_cmd_tag[n]}));
+        end
+        if (env.stk_wr_valid[n] === 1'b1) begin
+          check(13, n, 288'({env.stk_wr_data[n], env.stk_wr_strb[n]}));
+        end
       end
     end
   end
@@ -103,6 +124,10 @@ module xprop_tb;
     if ($value$plusargs("skip_stack_reset=%d", skip)) begin
       skip_stacks[skip] = 1'b1;
       $display("stack reset %0d is never asserted", skip);
+    end
+    $display("Outputs that may stay unknown:");
+    foreach (UNCHECKED[i]) begin
+      $display("  %s", UNCHECKED[i]);
     end
 
     // Hold off the design's own assertions until every reset has acted,
@@ -148,9 +173,9 @@ module xprop_tb;
     checking = 1'b0;
 
     $display("");
-    $display("Signal                    Samples  Unknown  First unknown  Last unknown  Ports");
+    $display("Signal                              Samples  Unknown  First unknown  Last unknown  Ports");
     for (int i = 0; i < SIGNALS; i++) begin
-      $display("%s  %7d  %7d  %13s  %12s  %s", pad(NAMES[i], 24), samples[i], unknown[i],
+      $display("%s  %7d  %7d  %13s  %12s  %s", pad(NAMES[i], 34), samples[i], unknown[i],
                unknown[i] == 0 ? "-" : $sformatf("%t", first_unknown[i]),
                unknown[i] == 0 ? "-" : $sformatf("%t", last_unknown[i]), port_list(i));
     end
