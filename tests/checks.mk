@@ -46,7 +46,8 @@ latency:
 	  > $(CHECKS)/latency/files.f
 	$(call run_check,latency,latency_tb,$(CHECKS)/latency/files.f,$(LATENCY_ARGS),LATENCY PASS)
 
-# Control outputs known after reset, from an unknown start
+# Outputs after every reset together, from an unknown start, and after each
+# reset alone following traffic
 xprop:
 	@mkdir -p $(CHECKS)/xprop
 	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv \

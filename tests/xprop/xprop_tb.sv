@@ -24,6 +24,14 @@ module xprop_tb;
     "scan_out: chain outputs, which carry meaning only while shifting in test mode"
   };
 
+  // Reset domains besides the stacks, and the reset windows. A reset has
+  // acted once it has been low for the shortest reset of the interface.
+  localparam int CORE = -2;
+  localparam int REGISTER = -1;
+  localparam realtime ACTED = 16.0;
+  localparam realtime HOLD = 40.0;
+  localparam realtime RELEASED = 30.0;
+
   ssu_check_env #(
     .READY_PERCENT (85),
     .UNKNOWN_IDLE  (1'b1)
@@ -93,6 +101,316 @@ module xprop_tb;
     end
   end
 
+  // Reset under examination
+  int         reset_domain = CORE;
+  string      reset_start = "";
+  bit         in_reset = 1'b0;
+  bit         reset_acted = 1'b0;
+  bit         released = 1'b0;
+  bit         opening = 1'b0;
+  bit         rates_held = 1'b0;
+  logic [7:0] held_rates = '0;
+
+  // Results of the reset checks, one row for each reset, start, window,
+  // output and expected value. Stack rows gather all eight ports.
+  string      rows [$];
+  int         row_samples [string];
+  int         row_wrong [string];
+  realtime    row_first [string];
+  bit         row_stack [string];
+  logic [7:0] row_ports [string];
+  logic [7:0] row_wrong_ports [string];
+
+  function automatic string domain_name(input int domain, input bit generic);
+    if (domain == CORE) begin
+      return "rst_core_n";
+    end else if (domain == REGISTER) begin
+      return "rst_reg_n";
+    end
+    return generic ? "rst_stk_n_N" : $sformatf("rst_stk_n_%0d", domain);
+  endfunction
+
+  function automatic string row_name(input string output_name, input string expected);
+    return {pad(domain_name(reset_domain, 1'b1), 13), pad(reset_start, 9),
+            pad(released ? "released" : "asserted", 10), pad(output_name, 26), pad(expected, 10)};
+  endfunction
+
+  function automatic void sample(input string output_name, input int port, input string expected,
+                                 input logic [31:0] value, input bit wrong);
+    string row;
+    row = row_name(output_name, expected);
+    if (!row_samples.exists(row)) begin
+      rows.push_back(row);
+      row_samples[row] = 0;
+      row_wrong[row] = 0;
+      row_stack[row] = (port >= 0);
+      row_ports[row] = '0;
+      row_wrong_ports[row] = '0;
+    end
+    if (opening) begin
+      return;
+    end
+    row_samples[row]++;
+    if (port >= 0) begin
+      row_ports[row][port] = 1'b1;
+    end
+    if (wrong) begin
+      if (row_wrong[row] == 0) begin
+        row_first[row] = $realtime;
+      end
+      if (port < 0 ? row_wrong[row] == 0 : !row_wrong_ports[row][port]) begin
+        $display("ERROR %t: %s %s from %s start: %s%s is %h, expected %s", $realtime,
+                 domain_name(reset_domain, 1'b0), released ? "released" : "asserted", reset_start,
+                 output_name, port < 0 ? "" : $sformatf(" of port %0d", port), value, expected);
+      end
+      row_wrong[row]++;
+      if (port >= 0) begin
+        row_wrong_ports[row][port] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void expect_low(input string output_name, input int port, input logic value);
+    sample(output_name, port, "0", 32'(value), value !== 1'b0);
+  endfunction
+
+  function automatic void expect_known(input string output_name, input int port, input logic value);
+    sample(output_name, port, "known", 32'(value), $isunknown(value));
+  endfunction
+
+  // Fabric outputs in a core reset
+  function automatic void examine_fabric();
+    if (reset_domain == CORE && in_reset) begin
+      expect_low("fab_req_ready", -1, env.fab_req_ready);
+      expect_low("fab_rsp_valid", -1, env.fab_rsp_valid);
+      if (reset_acted || opening) begin
+        expect_known("fab_rsp_last", -1, env.fab_rsp_last);
+        expect_known("fab_rsp_err", -1, env.fab_rsp_err);
+      end
+    end
+  endfunction
+
+  // Register port in a register reset
+  function automatic void examine_register_port();
+    if (reset_domain == REGISTER && in_reset && (reset_acted || opening)) begin
+      expect_low("reg_ack", -1, env.reg_ack);
+    end
+  endfunction
+
+  // Stack outputs in their own reset and after it, and the rate of every
+  // port whose stack is not reset
+  function automatic void examine_stack(input int n);
+    if (reset_domain == n && in_reset) begin
+      expect_low("stkN_cmd_valid", n, env.stk_cmd_valid[n]);
+      expect_low("stkN_wr_valid", n, env.stk_wr_valid[n]);
+      expect_low("stkN_rsp_ready", n, env.stk_rsp_ready[n]);
+      if (reset_acted || opening) begin
+        expect_low("stkN_wr_last", n, env.stk_wr_last[n]);
+        expect_low("stkN_rate", n, env.stk_rate[n]);
+      end
+    end
+    if (reset_domain == n && released) begin
+      expect_low("stkN_cmd_valid", n, env.stk_cmd_valid[n]);
+      expect_low("stkN_wr_valid", n, env.stk_wr_valid[n]);
+      expect_low("stkN_wr_last", n, env.stk_wr_last[n]);
+      expect_low("stkN_rate", n, env.stk_rate[n]);
+      expect_known("stkN_rsp_ready", n, env.stk_rsp_ready[n]);
+    end
+    if (rates_held && reset_domain != n && (in_reset || released)) begin
+      sample("stkN_rate, other ports", n, "held", 32'(env.stk_rate[n]), env.stk_rate[n] !== held_rates[n]);
+    end
+  endfunction
+
+  always @(posedge env.clk_core) begin
+    examine_fabric();
+  end
+
+  always @(posedge env.clk_reg) begin
+    examine_register_port();
+  end
+
+  for (genvar n = 0; n < STACKS; n++) begin : g_examine
+    always @(posedge env.clk_stk_full[n] or posedge env.clk_stk_red[n]) begin
+      examine_stack(n);
+    end
+  end
+
+  // Create the rows of a window, so that a row with no sample fails
+  function automatic void open_window();
+    opening = 1'b1;
+    examine_fabric();
+    examine_register_port();
+    for (int n = 0; n < STACKS; n++) begin
+      examine_stack(n);
+    end
+    opening = 1'b0;
+  endfunction
+
+  task automatic drive_reset(input int domain, input logic level);
+    if (domain == CORE) begin
+      env.rst_core_n = level;
+    end else if (domain == REGISTER) begin
+      env.rst_reg_n = level;
+    end else begin
+      env.rst_stk_n[domain] = level;
+    end
+  endtask
+
+  // Assert one reset alone and wait until it has acted
+  task automatic assert_reset(input int domain);
+    reset_domain = domain;
+    released = 1'b0;
+    in_reset = 1'b1;
+    open_window();
+    drive_reset(domain, 1'b0);
+    $display("%t: %s asserted alone, %s start", $realtime, domain_name(domain, 1'b0), reset_start);
+    #(ACTED);
+    reset_acted = 1'b1;
+  endtask
+
+  task automatic release_reset();
+    drive_reset(reset_domain, 1'b1);
+    in_reset = 1'b0;
+    reset_acted = 1'b0;
+    released = 1'b1;
+    $display("%t: %s released", $realtime, domain_name(reset_domain, 1'b0));
+    open_window();
+  endtask
+
+  // Cycles from a register request to its acknowledge
+  int ack_wait = 0;
+  int ack_cycles = 0;
+
+  always @(posedge env.clk_reg) begin
+    if (env.reg_req !== 1'b1) begin
+      ack_wait = 0;
+    end else if (ack_wait >= 0) begin
+      ack_wait++;
+      if (env.reg_ack === 1'b1) begin
+        ack_cycles = ack_wait;
+        ack_wait = -1;
+      end
+    end
+  end
+
+  // Read a register and compare the fields under the mask
+  task automatic expect_register(input string name, input logic [15:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected);
+    logic [31:0] data;
+    env.read_register(address, data);
+    sample("reg_ack cycles", -1, "< 16", 32'(ack_cycles), ack_cycles >= 16);
+    sample($sformatf("%s & %h", name, mask), -1, $sformatf("%h", expected & mask), data,
+           $isunknown(data) || (data & mask) !== (expected & mask));
+  endtask
+
+  // Read one port's bits of a rate register
+  task automatic expect_rate_bits(input string name, input int port, input logic [15:0] address,
+                                  input logic [31:0] mask, input logic [31:0] expected, input string text);
+    logic [31:0] data;
+    env.read_register(address, data);
+    sample("reg_ack cycles", -1, "< 16", 32'(ack_cycles), ack_cycles >= 16);
+    sample(name, port, text, data, $isunknown(data) || (data & mask) !== (expected & mask));
+  endtask
+
+  // Take either revision's ID, because older tops run the same bench
+  task automatic expect_id();
+    logic [31:0] data;
+    env.read_register(16'h0000, data);
+    sample("reg_ack cycles", -1, "< 16", 32'(ack_cycles), ack_cycles >= 16);
+    sample("ID", -1, "4d53000x", data, data !== 32'h4D53_0002 && data !== 32'h4D53_0001);
+  endtask
+
+  // Send reads and writes to one port, ending with a write, and take every
+  // response
+  task automatic stack_traffic(input int n);
+    logic [11:0] id;
+    for (int k = 0; k < 4; k++) begin
+      env.queue_request(k != 1, 42'(64 + 8 * k + n), id);
+    end
+    env.drain(2000);
+  endtask
+
+  // Each domain's reset alone after traffic, with ports at both rates
+  task automatic resets_after_traffic(input logic [7:0] skip_stacks);
+    logic [7:0] rates;
+    reset_start = "running";
+    rates = 8'h5A;
+    env.set_rates(rates);
+    held_rates = rates;
+    rates_held = 1'b1;
+
+    // Register domain
+    assert_reset(REGISTER);
+    #(HOLD - ACTED);
+    release_reset();
+    expect_id();
+    expect_register("RATE_SEL", 16'h0004, 32'h0000_00FF, 32'(rates));
+    expect_register("RATE_STATUS", 16'h0008, 32'h0000_FFFF, 32'(rates));
+    expect_register("RETIRE", 16'h0010, 32'h0000_0007, 32'h0);
+    expect_register("RETIRED", 16'h0014, 32'h0000_00FF, 32'h0);
+    expect_register("WALK_STATUS", 16'h0018, 32'h0FFF_001F, 32'h0000_0004);
+    expect_register("WALK_MOVED", 16'h001C, 32'h0000_1FFF, 32'h0);
+    released = 1'b0;
+
+    // Each stack after its own traffic. A port returns to full rate and
+    // RATE_SEL keeps its bit.
+    for (int n = 0; n < STACKS; n++) begin
+      if (!skip_stacks[n]) begin
+        stack_traffic(n);
+        $display("%t: stk%0d_wr_last is %b before its reset", $realtime, n, env.stk_wr_last[n]);
+        if (env.stk_wr_last[n] !== 1'b1) begin
+          $display("NOTE: stk%0d_wr_last is not 1, so its reset is not seen to clear it", n);
+        end
+        assert_reset(n);
+        #(HOLD - ACTED);
+        release_reset();
+        #(RELEASED);
+        held_rates[n] = 1'b0;
+
+        // Wait for RATE_STATUS, which follows within 20 register cycles
+        #120.0;
+        expect_rate_bits("RATE_STATUS[N, N+8]", n, 16'h0008, 32'h0000_0101 << n, 32'h0, "0");
+        expect_rate_bits("RATE_SEL[N]", n, 16'h0004, 32'h0000_0001 << n, 32'(rates), "kept");
+        released = 1'b0;
+      end
+    end
+
+    // Core domain, with register reads while it is held
+    env.set_rates(rates);
+    held_rates = rates;
+    assert_reset(CORE);
+    expect_id();
+    expect_register("RATE_SEL", 16'h0004, 32'h0000_00FF, 32'(rates));
+    expect_register("RATE_STATUS", 16'h0008, 32'h0000_00FF, 32'(rates));
+    expect_register("RETIRE", 16'h0010, 32'h0000_0007, 32'h0);
+    expect_register("RETIRED", 16'h0014, 32'h0000_00FF, 32'h0);
+    expect_register("WALK_STATUS", 16'h0018, 32'h0FFF_001F, 32'h0);
+    expect_register("WALK_MOVED", 16'h001C, 32'h0000_1FFF, 32'h0);
+    release_reset();
+    wait_open();
+
+    // Give the open fabric 20 register cycles to reach WALK_STATUS[2],
+    // which reaches the register domain through a synchronizer
+    #100.0;
+    expect_register("WALK_STATUS", 16'h0018, 32'h0FFF_001F, 32'h0000_0004);
+    released = 1'b0;
+    rates_held = 1'b0;
+  endtask
+
+  task automatic wait_open();
+    int cycles;
+    cycles = 0;
+    while (env.fab_req_ready !== 1'b1 && cycles < 2000) begin
+      @(posedge env.clk_core);
+      cycles++;
+    end
+    if (env.fab_req_ready !== 1'b1) begin
+      env.fail("fab_req_ready never rose after the core reset");
+    end else begin
+      $display("%t: fabric open %0d cycles after the core reset", $realtime, cycles);
+    end
+  endtask
+
   function automatic string pad(input string text, input int width);
     string padded;
     padded = text;
@@ -111,6 +429,41 @@ module xprop_tb;
       end
     end
     return text;
+  endfunction
+
+  function automatic string ports_of(input logic [7:0] ports);
+    string text;
+    text = "";
+    for (int n = 0; n < STACKS; n++) begin
+      if (ports[n]) begin
+        text = {text, $sformatf("%0d ", n)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Print the reset rows and count their misses
+  function automatic int reset_summary();
+    int total;
+    total = 0;
+    $display("");
+    $display("Reset        Start    Window    Output                    Expected  Samples  Wrong  First wrong  Ports wrong");
+    foreach (rows[i]) begin
+      $display("%s%7d  %5d  %11s  %s", rows[i], row_samples[rows[i]], row_wrong[rows[i]],
+               row_wrong[rows[i]] == 0 ? "-" : $sformatf("%t", row_first[rows[i]]),
+               ports_of(row_wrong_ports[rows[i]]));
+      total += row_wrong[rows[i]];
+    end
+    foreach (rows[i]) begin
+      if (row_samples[rows[i]] == 0) begin
+        total++;
+        $display("ERROR: never sampled: %s", rows[i]);
+      end else if (row_stack[rows[i]] && row_ports[rows[i]] != 8'hFF) begin
+        total++;
+        $display("ERROR: ports %0snever sampled: %s", ports_of(~row_ports[rows[i]]), rows[i]);
+      end
+    end
+    return total;
   endfunction
 
   initial begin
@@ -170,6 +523,14 @@ module xprop_tb;
     env.set_rates(8'h00);
     repeat (300) @(posedge env.clk_core);
     env.drain(3000);
+
+    // Every reset alone, then traffic again to show that the block works
+    resets_after_traffic(skip_stacks);
+    env.traffic_on = 1'b1;
+    repeat (300) @(posedge env.clk_core);
+    env.set_rates(8'h00);
+    repeat (300) @(posedge env.clk_core);
+    env.drain(3000);
     checking = 1'b0;
 
     $display("");
@@ -179,8 +540,10 @@ module xprop_tb;
                unknown[i] == 0 ? "-" : $sformatf("%t", first_unknown[i]),
                unknown[i] == 0 ? "-" : $sformatf("%t", last_unknown[i]), port_list(i));
     end
+    total = reset_summary();
+
     $display("");
-    total = env.summary() + int'(start_known);
+    total += env.summary() + int'(start_known);
     for (int i = 0; i < SIGNALS; i++) begin
       total += unknown[i];
       if (samples[i] == 0) begin
