@@ -46,13 +46,25 @@ latency:
 	  > $(CHECKS)/latency/files.f
 	$(call run_check,latency,latency_tb,$(CHECKS)/latency/files.f,$(LATENCY_ARGS),LATENCY PASS)
 
-# Outputs after every reset together, from an unknown start, and after each
-# reset alone following traffic
+# Both runs of the four-state bench on one file list: name, file list,
+# arguments. The second run goes on when the first fails.
+xprop_runs = status=0; for run in power-on alone-from-x; do \
+	  $(MAKE) --no-print-directory xprop-run XPROP_NAME=$(1)/$$run XPROP_FILES=$(2) \
+	    XPROP_RUN_ARGS="$(3) $$(test $$run = power-on || echo +resets_alone)" || status=1; \
+	done; exit $$status
+
+.PHONY: xprop-run
+xprop-run:
+	@mkdir -p $(CHECKS)/$(XPROP_NAME)
+	$(call run_check,$(XPROP_NAME),xprop_tb,$(XPROP_FILES),$(XPROP_RUN_ARGS) $(XPROP_ARGS),XPROP PASS)
+
+# Outputs after each reset, from an unknown start. The power-on run takes
+# every reset together, traffic, and then each reset alone, and the
+# alone-from-x run takes each reset alone from the unknown start.
 xprop:
 	@mkdir -p $(CHECKS)/xprop
-	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv \
-	  > $(CHECKS)/xprop/files.f
-	$(call run_check,xprop,xprop_tb,$(CHECKS)/xprop/files.f,$(XPROP_ARGS),XPROP PASS)
+	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop/files.f
+	@$(call xprop_runs,xprop,$(CHECKS)/xprop/files.f,)
 
 # Six whole walks and a seventh under traffic, on the design's RTL. It takes
 # about 536 us of simulated time and 21 s to 25 s, more than all the sign-off
@@ -67,8 +79,8 @@ retire-six:
 	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/retire-six/files.f
 	$(call run_check,retire-six,mayfly_ssu_tb,$(CHECKS)/retire-six/files.f,+test=retire_six +period_ns=1.0,BENCH PASS)
 
-# Control outputs known after reset with the routed partition netlist in the
-# RTL top, from an unknown start
+# Outputs after each reset with the routed partition netlist in the RTL top,
+# from an unknown start, in both runs of make xprop
 XPROP_NETLIST ?= $(LAYOUT)/ssu_port/final.v
 
 .PHONY: xprop-netlist
@@ -77,7 +89,7 @@ xprop-netlist: $(XPROP_NETLIST) $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/
 	@printf '%s\n' $(filter-out rtl/port/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
 	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_NETLIST) $(CHECK_ENV) tests/xprop/xprop_tb.sv \
 	  > $(CHECKS)/xprop-netlist/files.f
-	$(call run_check,xprop-netlist,xprop_tb,$(CHECKS)/xprop-netlist/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(XPROP_ARGS),XPROP PASS)
+	@$(call xprop_runs,xprop-netlist,$(CHECKS)/xprop-netlist/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST))
 
 # Rate changes on the synthesized partition inside the RTL top
 $(CHECKS)/cells/asap7_cells_%.v: $(KIT_CELL_MODELS)
@@ -254,8 +266,8 @@ port-buffers-top:
 	  --block ssu_port --block-report $(PORT_SIGNOFF)/report.json \
 	  --block-def $(PORT_BUFFERS_BLOCK_DEF) --clock 'clk_*'
 
-# Control outputs known after reset with the routed top and partition
-# netlists, from an unknown start
+# Outputs after each reset with the routed top and partition netlists, from
+# an unknown start, in both runs of make xprop
 XPROP_TOP_NETLIST ?= $(LAYOUT)/mayfly_ssu/final.v
 
 .PHONY: xprop-top
@@ -267,7 +279,7 @@ xprop-top: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	@printf '%s\n' $(filter macros/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
 	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_TOP_NETLIST) $(LAYOUT)/ssu_port/final.v \
 	  $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop-top/files.f
-	$(call run_check,xprop-top,xprop_tb,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST) $(XPROP_ARGS),XPROP PASS)
+	@$(call xprop_runs,xprop-top,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST))
 
 # Refusal of a retire command for the last stack that is not retired
 # (revision 2's reason 3). It needs seven whole walks, 434 us of simulated

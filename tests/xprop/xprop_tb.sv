@@ -256,8 +256,30 @@ module xprop_tb;
     end
   endtask
 
+  // Whether any output of a domain is unknown. A netlist can settle some
+  // of them before the reset (reg_ack with reg_req low), so all are taken.
+  function automatic bit domain_unknown(input int domain);
+    if (domain == CORE) begin
+      return $isunknown({env.fab_req_ready, env.fab_rsp_valid, env.fab_rsp_id, env.fab_rsp_data,
+                         env.fab_rsp_last, env.fab_rsp_err});
+    end else if (domain == REGISTER) begin
+      return $isunknown({env.reg_ack, env.reg_rdata});
+    end
+    return $isunknown({env.stk_cmd_valid[domain], env.stk_cmd_op[domain], env.stk_cmd_addr[domain],
+                       env.stk_cmd_tag[domain], env.stk_wr_valid[domain], env.stk_wr_data[domain],
+                       env.stk_wr_strb[domain], env.stk_wr_last[domain], env.stk_rsp_ready[domain],
+                       env.stk_rate[domain]});
+  endfunction
+
+  int known_starts = 0;
+
   // Assert one reset alone and wait until it has acted
   task automatic assert_reset(input int domain);
+    if (reset_start == "unknown" && !domain_unknown(domain)) begin
+      known_starts++;
+      $display("ERROR %t: every output of %s's domain is known before it, so it does not start from X",
+               $realtime, domain_name(domain, 1'b0));
+    end
     reset_domain = domain;
     released = 1'b0;
     in_reset = 1'b1;
@@ -268,13 +290,15 @@ module xprop_tb;
     reset_acted = 1'b1;
   endtask
 
-  task automatic release_reset();
+  task automatic release_reset(input bit watch);
     drive_reset(reset_domain, 1'b1);
     in_reset = 1'b0;
     reset_acted = 1'b0;
-    released = 1'b1;
     $display("%t: %s released", $realtime, domain_name(reset_domain, 1'b0));
-    open_window();
+    if (watch) begin
+      released = 1'b1;
+      open_window();
+    end
   endtask
 
   // Cycles from a register request to its acknowledge
@@ -330,6 +354,37 @@ module xprop_tb;
     env.drain(2000);
   endtask
 
+  // Each domain's reset alone from the unknown start. Only the window while
+  // the reset is held is sampled, because once released a domain takes
+  // inputs from domains that are still unknown. A clock gate whose enable
+  // is unknown gives its flops a rise from 0 to X, which the simulator takes
+  // as an edge and which resets them, so a gate that stays shut in reset is
+  // seen here on some ports only. The resets after traffic see it on all.
+  task automatic resets_from_unknown(input logic [7:0] skip_stacks);
+    reset_start = "unknown";
+    env.rst_core_n = 1'b1;
+    env.rst_reg_n = 1'b1;
+    env.rst_stk_n = '1;
+    $display("%t: every reset pin high, design state unknown", $realtime);
+    #10.0;
+    for (int n = 0; n < STACKS; n++) begin
+      if (!skip_stacks[n]) begin
+        assert_reset(n);
+        #(HOLD - ACTED);
+        release_reset(1'b0);
+        #20.3;
+      end
+    end
+    assert_reset(REGISTER);
+    #(HOLD - ACTED);
+    release_reset(1'b0);
+    #20.3;
+    assert_reset(CORE);
+    #(HOLD - ACTED);
+    release_reset(1'b0);
+    #20.3;
+  endtask
+
   // Each domain's reset alone after traffic, with ports at both rates
   task automatic resets_after_traffic(input logic [7:0] skip_stacks);
     logic [7:0] rates;
@@ -342,7 +397,7 @@ module xprop_tb;
     // Register domain
     assert_reset(REGISTER);
     #(HOLD - ACTED);
-    release_reset();
+    release_reset(1'b1);
     expect_id();
     expect_register("RATE_SEL", 16'h0004, 32'h0000_00FF, 32'(rates));
     expect_register("RATE_STATUS", 16'h0008, 32'h0000_FFFF, 32'(rates));
@@ -363,7 +418,7 @@ module xprop_tb;
         end
         assert_reset(n);
         #(HOLD - ACTED);
-        release_reset();
+        release_reset(1'b1);
         #(RELEASED);
         held_rates[n] = 1'b0;
 
@@ -386,7 +441,7 @@ module xprop_tb;
     expect_register("RETIRED", 16'h0014, 32'h0000_00FF, 32'h0);
     expect_register("WALK_STATUS", 16'h0018, 32'h0FFF_001F, 32'h0);
     expect_register("WALK_MOVED", 16'h001C, 32'h0000_1FFF, 32'h0);
-    release_reset();
+    release_reset(1'b1);
     wait_open();
 
     // Give the open fabric 20 register cycles to reach WALK_STATUS[2],
@@ -472,12 +527,14 @@ module xprop_tb;
     logic [31:0] data;
     int total;
     bit start_known;
+    bit from_unknown;
     $timeformat(-9, 3, " ns", 0);
     skip_stacks = '0;
     if ($value$plusargs("skip_stack_reset=%d", skip)) begin
       skip_stacks[skip] = 1'b1;
       $display("stack reset %0d is never asserted", skip);
     end
+    from_unknown = $test$plusargs("resets_alone");
     $display("Outputs that may stay unknown:");
     foreach (UNCHECKED[i]) begin
       $display("  %s", UNCHECKED[i]);
@@ -500,55 +557,62 @@ module xprop_tb;
       $display("ERROR: the design state is known before any reset, so the run does not start from X");
     end
 
-    // Start checking once every reset has been low for 20 core cycles
-    fork
-      env.power_on(skip_stacks);
-      begin
-        #25.3;
-        checking = 1'b1;
-        $asserton(0, env.dut);
-        $display("%t: checking control outputs", $realtime);
+    if (from_unknown) begin
+      // The assertions stay off, because the other domains stay unknown
+      resets_from_unknown(skip_stacks);
+    end else begin
+      // Start checking once every reset has been low for 20 core cycles
+      fork
+        env.power_on(skip_stacks);
+        begin
+          #25.3;
+          checking = 1'b1;
+          $asserton(0, env.dut);
+          $display("%t: checking control outputs", $realtime);
+        end
+      join
+
+      // Registers, traffic and two rate changes
+      env.gap_percent = 30;
+      env.traffic_on = 1'b1;
+      foreach (REGISTERS[i]) begin
+        env.read_register(REGISTERS[i], data);
+        $display("%t: register %04h reads %08h", $realtime, REGISTERS[i], data);
       end
-    join
+      env.set_rates(8'h5A);
+      repeat (300) @(posedge env.clk_core);
+      env.set_rates(8'h00);
+      repeat (300) @(posedge env.clk_core);
+      env.drain(3000);
 
-    // Registers, traffic and two rate changes
-    env.gap_percent = 30;
-    env.traffic_on = 1'b1;
-    foreach (REGISTERS[i]) begin
-      env.read_register(REGISTERS[i], data);
-      $display("%t: register %04h reads %08h", $realtime, REGISTERS[i], data);
-    end
-    env.set_rates(8'h5A);
-    repeat (300) @(posedge env.clk_core);
-    env.set_rates(8'h00);
-    repeat (300) @(posedge env.clk_core);
-    env.drain(3000);
+      // Every reset alone, then traffic again to show that the block works
+      resets_after_traffic(skip_stacks);
+      env.traffic_on = 1'b1;
+      repeat (300) @(posedge env.clk_core);
+      env.set_rates(8'h00);
+      repeat (300) @(posedge env.clk_core);
+      env.drain(3000);
+      checking = 1'b0;
 
-    // Every reset alone, then traffic again to show that the block works
-    resets_after_traffic(skip_stacks);
-    env.traffic_on = 1'b1;
-    repeat (300) @(posedge env.clk_core);
-    env.set_rates(8'h00);
-    repeat (300) @(posedge env.clk_core);
-    env.drain(3000);
-    checking = 1'b0;
-
-    $display("");
-    $display("Signal                              Samples  Unknown  First unknown  Last unknown  Ports");
-    for (int i = 0; i < SIGNALS; i++) begin
-      $display("%s  %7d  %7d  %13s  %12s  %s", pad(NAMES[i], 34), samples[i], unknown[i],
-               unknown[i] == 0 ? "-" : $sformatf("%t", first_unknown[i]),
-               unknown[i] == 0 ? "-" : $sformatf("%t", last_unknown[i]), port_list(i));
+      $display("");
+      $display("Signal                              Samples  Unknown  First unknown  Last unknown  Ports");
+      for (int i = 0; i < SIGNALS; i++) begin
+        $display("%s  %7d  %7d  %13s  %12s  %s", pad(NAMES[i], 34), samples[i], unknown[i],
+                 unknown[i] == 0 ? "-" : $sformatf("%t", first_unknown[i]),
+                 unknown[i] == 0 ? "-" : $sformatf("%t", last_unknown[i]), port_list(i));
+      end
     end
     total = reset_summary();
 
     $display("");
-    total += env.summary() + int'(start_known);
-    for (int i = 0; i < SIGNALS; i++) begin
-      total += unknown[i];
-      if (samples[i] == 0) begin
-        total++;
-        $display("ERROR: %s was never sampled", NAMES[i]);
+    total += env.summary() + int'(start_known) + known_starts;
+    if (!from_unknown) begin
+      for (int i = 0; i < SIGNALS; i++) begin
+        total += unknown[i];
+        if (samples[i] == 0) begin
+          total++;
+          $display("ERROR: %s was never sampled", NAMES[i]);
+        end
       end
     end
     if (total == 0) begin
