@@ -60,11 +60,20 @@ xprop-run:
 
 # Outputs after each reset, from an unknown start. The power-on run takes
 # every reset together, traffic, and then each reset alone, and the
-# alone-from-x run takes each reset alone from the unknown start.
+# alone-from-x run takes each reset alone from the unknown start. Both runs
+# fail with XPROP_BREAK=last-gate, which simulates an RTL copy whose stack
+# write last flag (data_last_q) sits behind a clock gate that opens on its
+# load alone, and with XPROP_BREAK=last-reset, a copy where that flag has
+# no reset.
+XPROP_BREAK ?=
+XPROP := $(CHECKS)/xprop$(if $(XPROP_BREAK),-$(XPROP_BREAK))
+XPROP_SOURCES := $(if $(XPROP_BREAK),$(patsubst rtl/port/ssu_port_stack.sv,$(XPROP)/ssu_port_stack.sv,$(DESIGN_SOURCES)),$(DESIGN_SOURCES))
+
 xprop:
-	@mkdir -p $(CHECKS)/xprop
-	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop/files.f
-	@$(call xprop_runs,xprop,$(CHECKS)/xprop/files.f,)
+	@mkdir -p $(XPROP)
+	$(if $(XPROP_BREAK),python3 tests/xprop/break_stack.py $(XPROP_BREAK) rtl/port/ssu_port_stack.sv $(XPROP)/ssu_port_stack.sv)
+	@printf '%s\n' $(XPROP_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(XPROP)/files.f
+	@$(call xprop_runs,$(patsubst $(CHECKS)/%,%,$(XPROP)),$(XPROP)/files.f,)
 
 # Six whole walks and a seventh under traffic, on the design's RTL. It takes
 # about 536 us of simulated time and 21 s to 25 s, more than all the sign-off
