@@ -46,12 +46,34 @@ latency:
 	  > $(CHECKS)/latency/files.f
 	$(call run_check,latency,latency_tb,$(CHECKS)/latency/files.f,$(LATENCY_ARGS),LATENCY PASS)
 
-# Control outputs known after reset, from an unknown start
+# Both runs of the four-state bench on one file list: name, file list,
+# arguments. The second run goes on when the first fails.
+xprop_runs = status=0; for run in power-on alone-from-x; do \
+	  $(MAKE) --no-print-directory xprop-run XPROP_NAME=$(1)/$$run XPROP_FILES=$(2) \
+	    XPROP_RUN_ARGS="$(3) $$(test $$run = power-on || echo +resets_alone)" || status=1; \
+	done; exit $$status
+
+.PHONY: xprop-run
+xprop-run:
+	@mkdir -p $(CHECKS)/$(XPROP_NAME)
+	$(call run_check,$(XPROP_NAME),xprop_tb,$(XPROP_FILES),$(XPROP_RUN_ARGS) $(XPROP_ARGS),XPROP PASS)
+
+# Outputs after each reset, from an unknown start. The power-on run takes
+# every reset together, traffic, and then each reset alone, and the
+# alone-from-x run takes each reset alone from the unknown start. Both runs
+# fail with XPROP_BREAK=last-gate, which simulates an RTL copy whose stack
+# write last flag (data_last_q) sits behind a clock gate that opens on its
+# load alone, and with XPROP_BREAK=last-reset, a copy where that flag has
+# no reset.
+XPROP_BREAK ?=
+XPROP := $(CHECKS)/xprop$(if $(XPROP_BREAK),-$(XPROP_BREAK))
+XPROP_SOURCES := $(if $(XPROP_BREAK),$(patsubst rtl/port/ssu_port_stack.sv,$(XPROP)/ssu_port_stack.sv,$(DESIGN_SOURCES)),$(DESIGN_SOURCES))
+
 xprop:
-	@mkdir -p $(CHECKS)/xprop
-	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv \
-	  > $(CHECKS)/xprop/files.f
-	$(call run_check,xprop,xprop_tb,$(CHECKS)/xprop/files.f,$(XPROP_ARGS),XPROP PASS)
+	@mkdir -p $(XPROP)
+	$(if $(XPROP_BREAK),python3 tests/xprop/break_stack.py $(XPROP_BREAK) rtl/port/ssu_port_stack.sv $(XPROP)/ssu_port_stack.sv)
+	@printf '%s\n' $(XPROP_SOURCES) sim/kit_cells.sv $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(XPROP)/files.f
+	@$(call xprop_runs,$(patsubst $(CHECKS)/%,%,$(XPROP)),$(XPROP)/files.f,)
 
 # Six whole walks and a seventh under traffic, on the design's RTL. It takes
 # about 536 us of simulated time and 21 s to 25 s, more than all the sign-off
@@ -66,8 +88,8 @@ retire-six:
 	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/retire-six/files.f
 	$(call run_check,retire-six,mayfly_ssu_tb,$(CHECKS)/retire-six/files.f,+test=retire_six +period_ns=1.0,BENCH PASS)
 
-# Control outputs known after reset with the routed partition netlist in the
-# RTL top, from an unknown start
+# Outputs after each reset with the routed partition netlist in the RTL top,
+# from an unknown start, in both runs of make xprop
 XPROP_NETLIST ?= $(LAYOUT)/ssu_port/final.v
 
 .PHONY: xprop-netlist
@@ -76,7 +98,7 @@ xprop-netlist: $(XPROP_NETLIST) $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/
 	@printf '%s\n' $(filter-out rtl/port/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
 	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_NETLIST) $(CHECK_ENV) tests/xprop/xprop_tb.sv \
 	  > $(CHECKS)/xprop-netlist/files.f
-	$(call run_check,xprop-netlist,xprop_tb,$(CHECKS)/xprop-netlist/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(XPROP_ARGS),XPROP PASS)
+	@$(call xprop_runs,xprop-netlist,$(CHECKS)/xprop-netlist/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST))
 
 # Rate changes on the synthesized partition inside the RTL top
 $(CHECKS)/cells/asap7_cells_%.v: $(KIT_CELL_MODELS)
@@ -253,8 +275,8 @@ port-buffers-top:
 	  --block ssu_port --block-report $(PORT_SIGNOFF)/report.json \
 	  --block-def $(PORT_BUFFERS_BLOCK_DEF) --clock 'clk_*'
 
-# Control outputs known after reset with the routed top and partition
-# netlists, from an unknown start
+# Outputs after each reset with the routed top and partition netlists, from
+# an unknown start, in both runs of make xprop
 XPROP_TOP_NETLIST ?= $(LAYOUT)/mayfly_ssu/final.v
 
 .PHONY: xprop-top
@@ -266,7 +288,7 @@ xprop-top: $(CHECKS)/cells/asap7_cells_L.v $(CHECKS)/cells/asap7_cells_SL.v
 	@printf '%s\n' $(filter macros/%,$(DESIGN_SOURCES)) $(CHECKS)/cells/asap7_cells_L.v \
 	  $(CHECKS)/cells/asap7_cells_SL.v $(XPROP_TOP_NETLIST) $(LAYOUT)/ssu_port/final.v \
 	  $(CHECK_ENV) tests/xprop/xprop_tb.sv > $(CHECKS)/xprop-top/files.f
-	$(call run_check,xprop-top,xprop_tb,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST) $(XPROP_ARGS),XPROP PASS)
+	@$(call xprop_runs,xprop-top,$(CHECKS)/xprop-top/files.f,$(SIM_NETLIST_FLAGS) $(call sim_define,NETLIST) $(call sim_define,TOP_NETLIST))
 
 # Refusal of a retire command for the last stack that is not retired
 # (revision 2's reason 3). It needs seven whole walks, 434 us of simulated
