@@ -11,12 +11,36 @@ set_wire_rc -clock -layer $clock_wire_layer
 read_constraints $::env(SDC) $build/logs/clock_tree_sdc.log
 estimate_parasitics -placement
 
-# Build the core tree and one stack tree behind the rate mux
+# Find the nets behind the design's clock gates, apart from those ahead of
+# a tree's root, so that the builder balances them with the rest
+set gated_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set root 0
+  foreach pattern $clock_gate_roots {
+    if {[string match $pattern [$inst getName]]} {
+      set root 1
+    }
+  }
+  if {$net ne "NULL" && !$root} {
+    lappend gated_nets [$net getName]
+  }
+}
+puts "Clock gates: [llength $gated_nets] gated nets given to the tree"
+
+# Build the core tree and one stack tree behind the rate mux, with the clock
+# gates copied at the leaves and sized by load
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
-clock_tree_synthesis -clk_nets $clock_tree_nets \
+set gate_cells [get_lib_cells $clock_gate_cells]
+unset_dont_use $gate_cells
+clock_tree_synthesis -clk_nets [concat $clock_tree_nets $gated_nets] -clone_clock_gates \
   -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}[flow_option CTS_ARGS]
+set_dont_use $gate_cells
 set_propagated_clock [all_clocks]
 
 # Buffer each stack source pin, which else drives its synchronizer flops bare
@@ -24,6 +48,9 @@ foreach name $clock_source_nets {
   insert_buffer -buffer_cell $clock_source_buffer -net [get_nets $name] \
     -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
+
+# Stitch the chains again by leaf
+source $::env(FLOW_DIR)/scan_order.tcl
 detailed_placement
 report_cts -out_file $build/reports/clock_tree_cts.rpt
 
@@ -36,7 +63,7 @@ estimate_parasitics -placement
 # Repair slew and load, then setup and hold at every corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 check_supplies

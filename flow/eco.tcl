@@ -45,11 +45,11 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 if {$extra_sdc ne ""} {
   read_constraints $extra_sdc $build/logs/eco_extra_sdc.log
   puts [format "Hold slack with %s: %.1f ps" [file tail $extra_sdc] [worst_slack -min]]
-  repair_timing -hold -hold_margin $eco_extra_hold_margin
+  repair_hold $eco_extra_hold_margin
 }
 
 # Legalize the repair's cells, route the changes, fill again and write the

@@ -39,7 +39,7 @@ if {[llength $repairs] > 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
   }
   global_route -start_incremental
   detailed_placement

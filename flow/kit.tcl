@@ -193,6 +193,50 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# Move a synchronizer's first stage off the end of a chain
+proc end_off_synchronizer {order pattern} {
+  set last [expr {[llength $order] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {![string match $pattern [[lindex $order $i] getName]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "every flop of a chain is a synchronizer's first stage"
+  }
+  set flop [lindex $order $i]
+  return [concat [lreplace $order $i $i] [list $flop]]
+}
+
+# Return the net on a pin, making one if it has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Clock gate sizes for the gates that the tree copies at its leaves; the
+# list of cells that the layout may not use bars them elsewhere
+set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# Longest wire that repair leaves without a buffer, in um. On M4 and M5
+# (about 20 ohm and 0.18 fF a um) a wire's own slew reaches half of the
+# 320 ps limit at about 200 um.
+set max_wire_length 200
+
+# Repair hold with the library's hold buffers, which the list of cells that
+# the layout may not use bars everywhere else
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+  set cells [get_lib_cells $::hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # Return the words of an optional flow variable, empty when it is unset
 proc flow_option {name} {
   if {[info exists ::env($name)]} {

@@ -77,7 +77,7 @@ endef
 
 # Stages after placement
 define route_stages
-$(LAYOUT)/$(1)/7_clock_tree.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/clock_tree.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/6_detail_place.odb $(2))
+$(LAYOUT)/$(1)/7_clock_tree.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/clock_tree.tcl flow/scan_order.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/6_detail_place.odb $(2))
 	$$(call run_stage,$(1),flow/clock_tree.tcl,$(LAYOUT)/$(1)/6_detail_place.odb,$(TIMING_CORNERS))
 
 $(LAYOUT)/$(1)/8_global_route.odb: $(call sums,flow/kit.tcl flow/$(1)/settings.tcl flow/global_route.tcl $(SDC_$(1)) $(LAYOUT)/$(1)/$(or $(TREE_$(1)),7_clock_tree).odb $(2))

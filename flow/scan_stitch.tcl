@@ -68,33 +68,8 @@ proc serpentine {flops band} {
   return $order
 }
 
-# Move a synchronizer's first stage off the end of a chain
-proc end_off_synchronizer {order pattern} {
-  set last [expr {[llength $order] - 1}]
-  for {set i $last} {$i >= 0} {incr i -1} {
-    if {![string match $pattern [[lindex $order $i] getName]]} {
-      break
-    }
-  }
-  if {$i < 0} {
-    error "every flop of a chain is a synchronizer's first stage"
-  }
-  set flop [lindex $order $i]
-  return [concat [lreplace $order $i $i] [list $flop]]
-}
-
-# Return the net on a pin, making one if it has none
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Split each chain's flops into strips, one per scan port, and stitch them
-set report [open $build/reports/scan_chains.txt w]
+set report [open $build/reports/scan_chains_placed.txt w]
 set band [expr {round($scan_band * $dbu)}]
 foreach chain $scan_chains {
   lassign $chain name inputs outputs clocks

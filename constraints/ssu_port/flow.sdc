@@ -23,10 +23,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # In shift the stack trees take the scan clock at clk_scan and the core tree
 # at clk_core, behind the top's core tree, so the crossings between the two
 # trees see a skew between those pins that the partition can't know. Repair
-# their hold with 20 ps more in each direction, which leaves the top a window
-# of 40 ps or more in which to clock the stack trees.
-set_clock_uncertainty -hold 30 -from [get_clocks clk_scan] -to [get_clocks clk_scan_core]
-set_clock_uncertainty -hold 30 -from [get_clocks clk_scan_core] -to [get_clocks clk_scan]
+# their hold with 10 ps more in each direction, the skew that the top's scan
+# balance holds those pins to.
+set_clock_uncertainty -hold 20 -from [get_clocks clk_scan] -to [get_clocks clk_scan_core]
+set_clock_uncertainty -hold 20 -from [get_clocks clk_scan_core] -to [get_clocks clk_scan]
 
 # Variation
 set_timing_derate -early 0.95

@@ -140,10 +140,10 @@ foreach {copy driver_cell buffers} $scan_branches {
 
 # Repair what the moved clocks broke, as the timing ECO does
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 if {[info exists ::env(ECO_EXTRA_SDC)]} {
   read_constraints $::env(ECO_EXTRA_SDC) $build/logs/clock_eco_extra_sdc.log
-  repair_timing -hold -hold_margin $::env(ECO_EXTRA_HOLD_MARGIN)
+  repair_hold $::env(ECO_EXTRA_HOLD_MARGIN)
 }
 
 # Legalize, route the changes, fill again and write the database

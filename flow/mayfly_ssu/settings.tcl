@@ -188,6 +188,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_source_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
+# No clock gate stands ahead of a tree's root
+set clock_gate_roots {}
+# Band of the leaves when the chains are stitched again after the tree, in um
+set scan_order_band 8.64
 set clock_skew_limit 100
 # The core tree reaches the partitions' flops through their own trees, whose
 # spread of about 37 ps the top can't change, and the 5% derates add about
@@ -216,11 +220,11 @@ set scan_balance_limit 12
 
 # Timing repair, in ps
 set setup_margin 0
-set hold_margin 10
+set hold_margin 6
 # The ECO repairs hold below this margin on the routed wires. At 25 ps it
 # padded 8,215 ends with 11,456 buffers, reached the repair's buffer limit
 # and left the worst end at -6.4 ps.
-set eco_hold_margin 15
+set eco_hold_margin 6
 # The clock ECO's last step swaps threshold flavors on the extracted wires
 # up to this setup margin, in ps. With no such step the routes of the clock
 # ECO's changes left -0.015 ps at sign-off on one end (top-signoff-5).
@@ -232,7 +236,11 @@ set hold_buffer_limit 4000
 set repair_buffer_limit 6000
 
 # Placement
-set global_place_options {}
+# Timed placement repaired slew, load and length at an overflow of 0.3,
+# while the cells still stood in heaps, and strung 13,338 buffers along
+# nets that later placement made short (power-hold-1). Placement now leaves
+# the netlist alone, and the repair after it works on legal places.
+set global_place_options {-keep_resize_below_overflow 0}
 set place_density 0.55
 
 # Routing

@@ -10,8 +10,7 @@ set tap_distance 25
 
 # Floorplan
 set utilization_target 0.60
-# Bound on the placed utilization, with no tolerance
-set utilization_limit 0.60
+set utilization_tolerance 0.04
 # Height over width, so that the row of eight fills the south leg of the
 # top's 2:1 box with a notch of a third, at the first synthesis's areas
 set footprint_aspect 2.49
@@ -58,7 +57,8 @@ set scan_chains {
 }
 
 # Placement
-set global_place_options {}
+# Placement leaves the netlist alone, so that repair works on legal places
+set global_place_options {-keep_resize_below_overflow 0}
 set place_density 0.68
 
 # Ports, every one buffered
@@ -75,6 +75,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_source_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
+# The rate mux's gates stand ahead of the stack tree's root
+set clock_gate_roots {u_rate_mux.*}
+# Band of the leaves when the chains are stitched again after the tree, in um
+set scan_order_band 8.64
 set clock_skew_limit 80
 set stack_insertion_limit 350
 
@@ -83,9 +87,11 @@ set stack_insertion_limit 350
 # because the flow reads their driver from the slow library at every corner.
 # A hold margin of 35 ps on every end had taken 9,123 hold buffers, the
 # repair's limit, and left the stack inputs short at sign-off.
+# Register-to-register hold inside the partition reads 4 to 6 ps worse in
+# the top than alone, so the tree stage and the routed repair keep 6 ps.
 set setup_margin 0
-set hold_margin 10
-set eco_hold_margin 15
+set hold_margin 6
+set eco_hold_margin 6
 # Repair slew and load in the ECO too. At the top the same repair buffered
 # the long buses and left incremental routing with 156,425 violations.
 set eco_repair_design 1
