@@ -193,6 +193,28 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# Order items of {x y payload} along bands, west to east, then east to west
+proc serpentine {items band} {
+  set rows {}
+  foreach item $items {
+    lassign $item x y payload
+    dict lappend rows [expr {$y / $band}] [list $x $payload]
+  }
+  set order {}
+  set east 1
+  foreach row [lsort -integer -decreasing [dict keys $rows]] {
+    set sorted [lsort -integer -index 0 [dict get $rows $row]]
+    if {!$east} {
+      set sorted [lreverse $sorted]
+    }
+    foreach item $sorted {
+      lappend order [lindex $item 1]
+    }
+    set east [expr {!$east}]
+  }
+  return $order
+}
+
 # Move a synchronizer's first stage off the end of a chain
 proc end_off_synchronizer {order pattern} {
   set last [expr {[llength $order] - 1}]

@@ -21,28 +21,6 @@ proc clock_leaf {flop} {
   return NULL
 }
 
-# Order items of {x y payload} along bands, west to east, then east to west
-proc serpentine_items {items band} {
-  set rows {}
-  foreach item $items {
-    lassign $item x y payload
-    dict lappend rows [expr {$y / $band}] [list $x $payload]
-  }
-  set order {}
-  set east 1
-  foreach row [lsort -integer -decreasing [dict keys $rows]] {
-    set sorted [lsort -integer -index 0 [dict get $rows $row]]
-    if {!$east} {
-      set sorted [lreverse $sorted]
-    }
-    foreach item $sorted {
-      lappend order [lindex $item 1]
-    }
-    set east [expr {!$east}]
-  }
-  return $order
-}
-
 # Read the chains as the stitch stage wrote them
 set chains {}
 set report_file $build/reports/scan_chains_placed.txt
@@ -90,9 +68,9 @@ foreach key [dict keys $chains] {
 
   # Order the leaves, then the flops of each leaf
   set order {}
-  foreach leaf [serpentine_items $leaf_items $leaf_band] {
+  foreach leaf [serpentine $leaf_items $leaf_band] {
     set items [lmap flop [dict get $groups $leaf] {concat [$flop getLocation] [list $flop]}]
-    lappend order {*}[serpentine_items $items $flop_band]
+    lappend order {*}[serpentine $items $flop_band]
   }
   set order [end_off_synchronizer $order $sync_first_stage]
 

@@ -46,28 +46,6 @@ foreach flop $scan_flops {
   dict lappend members [dict get $domain $flop] [$block findInst $flop]
 }
 
-# Order flops along bands, west to east, then east to west
-proc serpentine {flops band} {
-  set rows {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    dict lappend rows [expr {$y / $band}] [list $x $flop]
-  }
-  set order {}
-  set east 1
-  foreach row [lsort -integer -decreasing [dict keys $rows]] {
-    set sorted [lsort -integer -index 0 [dict get $rows $row]]
-    if {!$east} {
-      set sorted [lreverse $sorted]
-    }
-    foreach item $sorted {
-      lappend order [lindex $item 1]
-    }
-    set east [expr {!$east}]
-  }
-  return $order
-}
-
 # Split each chain's flops into strips, one per scan port, and stitch them
 set report [open $build/reports/scan_chains_placed.txt w]
 set band [expr {round($scan_band * $dbu)}]
@@ -84,7 +62,7 @@ foreach chain $scan_chains {
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
-    set order [serpentine [lrange $flops $first $last] $band]
+    set order [serpentine [lmap flop [lrange $flops $first $last] {concat [$flop getLocation] [list $flop]}] $band]
     set order [end_off_synchronizer $order $sync_first_stage]
     set input [lindex $inputs $k]
     set output [lindex $outputs $k]
