@@ -77,9 +77,14 @@ set clock_cells {
 }
 set_dont_touch [get_cells [dict get $clock_cells $level]]
 
-# Synthesize
+# Gate the clock of each set of 16 or more registers that share a load
+# enable. The gate's test enable comes in at layout, with the scan flops.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+
+# Synthesize, with the hints that the equivalence proof needs for the gates
 synthesize
 write_netlist $out/synth.v
+write_hints $out/hints
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/timing.txt
 

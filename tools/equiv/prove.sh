@@ -81,6 +81,9 @@ done
   # Turn the pulse guard off, as several clocks need. Glitches on clocks and
   # resets and the clock crossings then go unchecked here.
   echo "control_rule: off"
+  # Synthesis turns load enables into library clock gates, which stand for
+  # the enables they replace.
+  echo "clock_gates: as_enables"
   if [ ${#constants[@]} -gt 0 ]; then
     pairs=
     for constant in "${constants[@]}"; do
