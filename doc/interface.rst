@@ -53,7 +53,10 @@ Port                           Dir   Clock             Description
 
 The two clocks of stack N come from the same controller. Each is asynchronous
 to ``clk_core``, to ``clk_reg`` and to the clocks of every other stack. Only one
-of the two runs port N at a time, as ``stkN_rate`` shows.
+of the two runs port N at a time, as ``stkN_rate`` shows. Outside test mode the
+other may stop, but both must run while ``rst_stk_n_N`` is low, and from a
+``RATE_SEL`` write that changes port N until ``RATE_STATUS`` shows the change
+done.
 
 Fabric request
 ~~~~~~~~~~~~~~
@@ -75,6 +78,7 @@ Every request, read or write, is two beats. The first beat carries the address,
 ID, operation and bytes 0 to 31 with their enables, and the second carries
 bytes 32 to 63. Data and enables of a read are ignored. The slice accepts one
 request every two cycles when nothing stalls it, which is the channel's rate.
+During a walk each flush takes the dispatch slot of one request.
 
 Ingress takes the beat after a first beat as the second beat whatever its
 ``fab_req_last`` says. When it expects a first beat, it accepts and discards
@@ -266,14 +270,18 @@ Offset      Name             Access Fields
 ``0x001C``  ``WALK_MOVED``   RO     [12:0] groups moved by the current or last walk
 =========== ================ ====== ===========================================================
 
+Bits that the table does not name read 0 and are ignored on writes. An address
+that is not a multiple of 4 is unused.
+
 A write to ``RATE_SEL`` starts a rate change on every port whose new bit
 differs from its current rate in ``RATE_STATUS``. A write while an earlier
 change is still being handed to the ports is acknowledged once that hand-over
 ends, and the last value written wins. A port changes rate only when told to,
 so ``RATE_SEL`` after a register reset reads the rates that the ports run at.
 After ``rst_stk_n_N`` port N runs at full rate and ``RATE_SEL`` keeps its bit,
-so writing the same value again starts the change again. ``RATE_STATUS``
-follows the ports within about 20 ``clk_reg`` cycles.
+so writing the same value again starts the change again. A change that
+reaches port N while ``rst_stk_n_N`` is low may be lost in the same way.
+``RATE_STATUS`` follows the ports within about 20 ``clk_reg`` cycles.
 
 A write to ``RETIRE`` with bit 31 set retires the stack in bits 2:0. It is
 refused, with ``WALK_STATUS[1]`` set and nothing else changed, when a walk is
@@ -283,10 +291,12 @@ until every group that mapped to the stack has moved. The stack's bit in
 ``RETIRED`` is set when the walk ends. A write to ``RETIRE`` with bit 31 clear
 has no effect. ``RETIRE`` reads the stack of the pending or last command, and
 0 before any. ``WALK_STATUS[27:16]`` is the group that the walk has reached
-(every lower group has moved), a few cycles late. It reads 0 before any walk
-and ``0xFFF`` once a walk has ended. ``WALK_STATUS[2]`` is low during
-``rst_core_n`` and the table fill. ``WALK_MOVED`` belongs to the walk's progress
-and is reloaded with it after ``rst_reg_n``.
+(every lower group has moved), up to 20 ``clk_reg`` cycles late, so right after
+an accepted ``RETIRE`` it can still read the last walk's ``0xFFF`` with
+``busy`` set. It reads 0 before any walk and ``0xFFF`` once a walk has ended.
+``WALK_STATUS[2]`` is low during ``rst_core_n`` and the table fill.
+``WALK_MOVED`` belongs to the walk's progress and is reloaded with it after
+``rst_reg_n``.
 
 ``WALK_STATUS[4:3]`` gives the reason for the last refusal:
 
@@ -430,17 +440,23 @@ While ``rst_core_n`` is held, register accesses are still acknowledged within
 16 ``clk_reg`` cycles, and the walk registers read the last state that the
 register domain holds. When ``rst_core_n`` and ``rst_reg_n`` are asserted
 together, as at power-on, no domain holds the retirement state, and the slice
-starts with no stack retired.
+starts with no stack retired. To keep the retirement, either reset must be
+asserted at least 20 ``clk_reg`` cycles (100 ns) after the other has risen,
+because each domain reloads its copy from the other after its own reset.
+Resets that overlap or come closer leave the slice with no stack retired, as
+at power-on. ``RETIRED`` then reads 0, every group maps to its default stack,
+and a read of a line written after a walk returns stale data from the old
+stack.
 
 Each reset must stay low for at least 16 ``clk_core`` cycles and for at least
-4 edges of the stack clock that runs. Both clocks of stack N must run while
-``rst_stk_n_N`` is low. Shorter resets can leave one side of a FIFO out of
-reset before the other side's pointer reset has crossed.
+4 edges of the stack clock that runs. Shorter resets can leave one side of a
+FIFO out of reset before the other side's pointer reset has crossed.
 
 The stack side of port N leaves reset on the second edge of its stack clock
 after ``rst_stk_n_N`` rises. The core side sees this about three core cycles
 later, and a request that reaches the port before then still completes with
-``fab_rsp_err``.
+``fab_rsp_err``. A request whose first beat is at the pins when
+``rst_stk_n_N`` rises, or later, is served normally.
 
 The first access after a reset ends is served normally: a request in the first
 cycle that ``fab_req_ready`` is high, a register access in the first cycle
@@ -504,7 +520,11 @@ consecutive cycles with ``drain_busy`` low and no request to the group in the
 hold check's output or either dispatch stage.
 
 A port returns the credit of a request when its command enters the command
-FIFO and it takes the lowest free tag. A write enters only with two free
-write-data entries. A read's first response beat leaves only after all four
-stack beats have arrived, so a stack reset never splits a read's response.
+FIFO and it takes the lowest free tag. A tag is free again, and its request no
+longer counts in ``drain_busy``, once the last stack beat of its response has
+been taken from the read-data FIFO, which for a read is before its second
+``core_rsp`` beat leaves. A flush ends in ``flush_done`` or ``flush_abort`` and
+gives no ``core_rsp`` beat. A write enters only with two free write-data
+entries. A read's first response beat leaves only after all four stack beats
+have arrived, so a stack reset never splits a read's response.
 A port leaves one idle core cycle between two responses.
