@@ -130,8 +130,10 @@ Clock              Period     Source                  Drives                    
 
 Treat every clock as asynchronous to every other. The two clocks of stack N
 come from the same controller, and only the one that ``stkN_rate`` selects
-runs port N's stack side. Both must run while ``rst_stk_n_N`` is low. In
-test mode only the rate mux's enable synchronizers stay on them.
+runs port N's stack side. Outside test mode the other may stop, but both must
+run while ``rst_stk_n_N`` is low, and from a ``RATE_SEL`` write that changes
+port N until ``RATE_STATUS`` shows the change done. In test mode only the rate
+mux's enable synchronizers stay on them.
 
 Insertion below is the latest arrival at a register or SRAM clock pin, from
 the block's clock pin, with the 5% late derate. Skew is that less the
@@ -207,8 +209,9 @@ instant it is asserted.
 Reset               Domain              Release                                           Hold it low for at least
 =================== =================== ================================================= ================================
 ``rst_core_n``      ``clk_core``        second ``clk_core`` edge, and ``fab_req_ready``    16 ``clk_core`` cycles
-                                        rises after the table fill, 285 to 289 cycles
-                                        later with ``clk_reg`` at 5 ns
+                                        rises after the table fill, 284 to 289
+                                        ``clk_core`` edges after the pin rises, with
+                                        ``clk_reg`` at 5 ns
 ``rst_stk_n_N``     stack side of       second edge of the stack clock that runs, which   16 ``clk_core`` cycles and 4
                     port N              the core side sees about 3 core cycles later      edges of the running stack
                                                                                           clock, with both stack clocks
@@ -216,12 +219,16 @@ Reset               Domain              Release                                 
 ``rst_reg_n``       ``clk_reg``         second ``clk_reg`` edge                           16 ``clk_core`` cycles
 =================== =================== ================================================= ================================
 
-The fill time is that of release-3's sign-off bench, eight resets in its
-runs. The other release times and the hold times are those of the Mayfly-SSU
-interface, section Resets; release-3 did not measure them.
+A core reset alone takes 288 or 289 of those edges, and power-on takes
+284 to 288. The other release times and the hold times are those of the
+Mayfly-SSU interface, section Resets; release-3 did not measure them.
 
 At power-on, assert ``rst_core_n`` and ``rst_reg_n`` together. The slice then
-starts with no stack retired. After ``rst_stk_n_N`` port N runs at full rate.
+starts with no stack retired. Each of the two domains reloads the retirement
+from the other after its own reset, so to keep it, either reset must be
+asserted at least 20 ``clk_reg`` cycles (100 ns) after the other has risen.
+Resets that overlap or come closer leave the slice with no stack retired, as
+at power-on. After ``rst_stk_n_N`` port N runs at full rate.
 The effects of a reset of one domain alone are listed in the Mayfly-SSU
 interface, section Resets.
 
