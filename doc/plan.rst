@@ -98,8 +98,11 @@ registers at the stack pins. A write-data entry holds one 256-bit beat with
 its 32 enables. It is written whole on the core side and read as two 128-bit
 halves on the stack side, which is the 256-to-128 gearbox. The tracker holds
 the tag, fabric ID, set group and operation of every request from the moment
-its command enters the FIFO until its response has left. It answers the
-walker's drain query together with the input buffer.
+its command enters the FIFO until its tag is free again, and answers the
+walker's drain query together with the input buffer. A tag is free again,
+and its request no longer counts in ``drain_busy``, once the last stack beat
+of its response has been taken from the read-data FIFO, which for a read is
+before its second ``core_rsp`` beat leaves.
 
 Protocol models
 ---------------
