@@ -11,34 +11,24 @@ set_wire_rc -clock -layer $clock_wire_layer
 read_constraints $::env(SDC) $build/logs/clock_tree_sdc.log
 estimate_parasitics -placement
 
-# Find the nets behind the design's clock gates, apart from those ahead of
-# a tree's root, so that the builder balances them with the rest
-set gated_nets {}
+# Build the core tree and one stack tree behind the rate mux. The clock
+# gates are leaves of these trees and drive their flops bare: a net behind a
+# gate that the builder is given gets a tree of its own, which it does not
+# balance against the rest, and 440 such nets put 150 ps of skew on the
+# stack tree. The builder copies and sizes the gates by load instead.
+set gate_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  set root 0
-  foreach pattern $clock_gate_roots {
-    if {[string match $pattern [$inst getName]]} {
-      set root 1
-    }
-  }
-  if {$net ne "NULL" && !$root} {
-    lappend gated_nets [$net getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gate_count
   }
 }
-puts "Clock gates: [llength $gated_nets] gated nets given to the tree"
-
-# Build the core tree and one stack tree behind the rate mux, with the clock
-# gates copied at the leaves and sized by load
+puts "Clock gates: $gate_count, leaves of the trees"
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
 set gate_cells [get_lib_cells $clock_gate_cells]
 unset_dont_use $gate_cells
-clock_tree_synthesis -clk_nets [concat $clock_tree_nets $gated_nets] -clone_clock_gates \
+clock_tree_synthesis -clk_nets $clock_tree_nets -clone_clock_gates \
   -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}[flow_option CTS_ARGS]
 set_dont_use $gate_cells
 set_propagated_clock [all_clocks]

@@ -65,6 +65,55 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SI] connect [$output getNet]
   incr swapped
 }
+
+# Tie each clock gate's test enable to scan_en, so that every gated flop
+# shifts. Synthesis leaves the gates that it inserts with SE tied low.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend ties [$driver getInst]
+      }
+    }
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+# Remove the tie cells that now drive nothing
+set removed 0
+foreach tie [lsort -unique $ties] {
+  if {![string match TIELO* [[$tie getMaster] getName]]} {
+    error "clock gate test enable driven by [$tie getName] ([[$tie getMaster] getName]), not a tie cell"
+  }
+  set output [lindex [$tie getITerms] 0]
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    continue
+  }
+  odb::dbInst_destroy $tie
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  incr removed
+}
+puts "Tied $gates clock gate test enables to scan_en, removed $removed tie cells"
 global_connect
 
 # Report the swap and the flops left out
@@ -72,6 +121,7 @@ puts "Swapped $swapped flops for scan flops"
 puts "Left out of scan: [llength $kept] sequential cells"
 set report [open $build/reports/scan_swap.txt w]
 puts $report "swapped $swapped"
+puts $report "clock_gates_to_scan_en $gates"
 foreach cell $kept {
   puts $report "kept $cell"
 }

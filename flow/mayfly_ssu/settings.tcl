@@ -188,8 +188,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_source_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
-# No clock gate stands ahead of a tree's root
-set clock_gate_roots {}
 # Band of the leaves when the chains are stitched again after the tree, in um
 set scan_order_band 8.64
 set clock_skew_limit 100

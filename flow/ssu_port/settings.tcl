@@ -10,7 +10,7 @@ set tap_distance 25
 
 # Floorplan
 set utilization_target 0.60
-set utilization_tolerance 0.04
+set utilization_limit 0.60
 # Height over width, so that the row of eight fills the south leg of the
 # top's 2:1 box with a notch of a third, at the first synthesis's areas
 set footprint_aspect 2.49
@@ -75,8 +75,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_source_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
-# The rate mux's gates stand ahead of the stack tree's root
-set clock_gate_roots {u_rate_mux.*}
 # Band of the leaves when the chains are stitched again after the tree, in um
 set scan_order_band 8.64
 set clock_skew_limit 80
