@@ -300,3 +300,62 @@ refusal-last:
 	@mkdir -p $(CHECKS)/refusal-last
 	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/refusal-last/files.f
 	$(call run_check,refusal-last,mayfly_ssu_tb,$(CHECKS)/refusal-last/files.f,+test=refusal_last +period_ns=1.0,BENCH PASS)
+
+# Reset crossings of the RTL, structurally: every asynchronous clear or set
+# comes from the register's own domain, and no other domain's reset reaches
+# a register's data or enable, raw or through a register that it clears
+# asynchronously, but for a synchronizer's first stage. The top takes the
+# partition as a black box, through a summary of its pins from a fresh run
+# of the partition. It can be seen to fail with make reset-crossings-example,
+# on a small design with three bad crossings and a good one, and with
+# RESET_CROSSINGS_EXAMPLE_ARGS=-GDERIVED_CLOCK=1, whose clock can't be traced.
+RESET_CROSSINGS := $(CHECKS)/reset-crossings
+RESET_CROSSINGS_SCRIPT := tests/reset_crossings/reset_crossings.py
+RESET_CROSSINGS_EXAMPLE_ARGS ?=
+RESET_CROSSINGS_KIT := $(foreach cell,$(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' sim/kit_cells.sv), \
+  --blackboxed-module $(cell))
+PORT_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("designs/ssu_port.json"))["files"])')
+TOP_BLOCKS := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(*[m["name"] for m in d["macros"] if not m["model"].startswith("macros/")])')
+
+# Flatten one level into JSON: folder, top, files, read options
+define reset_crossings_netlist
+	@mkdir -p $(RESET_CROSSINGS)/$(1)
+	@rm -f $(RESET_CROSSINGS)/$(1)/netlist.json $(RESET_CROSSINGS)/$(1)/summary.json
+	@echo "reset-crossings: flattening $(2), log in $(RESET_CROSSINGS)/$(1)/yosys.log"
+	@yosys -q -l $(RESET_CROSSINGS)/$(1)/yosys.log -p "read_slang --top $(2) --ignore-assertions \
+	  $(RESET_CROSSINGS_KIT) $(4) sim/kit_cells.sv $(3); hierarchy -top $(2); proc; flatten; \
+	  memory_collect; opt_clean; write_json $(RESET_CROSSINGS)/$(1)/netlist.json" > /dev/null \
+	  || { tail -20 $(RESET_CROSSINGS)/$(1)/yosys.log; echo "RESET CROSSINGS FAIL: $(2) could not be read"; exit 1; }
+endef
+
+.PHONY: reset-crossings reset-crossings-port reset-crossings-top reset-crossings-example
+
+reset-crossings:
+	@status=0; for level in port top; do \
+	  $(MAKE) --no-print-directory reset-crossings-$$level || status=1; \
+	done; exit $$status
+
+reset-crossings-port:
+	$(call reset_crossings_netlist,ssu_port,ssu_port,$(PORT_SOURCES),)
+	python3 $(RESET_CROSSINGS_SCRIPT) --level ssu_port --netlist $(RESET_CROSSINGS)/ssu_port/netlist.json \
+	  --summary $(RESET_CROSSINGS)/ssu_port/summary.json | tee $(RESET_CROSSINGS)/ssu_port/report.txt
+
+# The partition's verdict counts in its own target, so here only its
+# summary must come out
+reset-crossings-top:
+	$(call reset_crossings_netlist,ssu_port,ssu_port,$(PORT_SOURCES),)
+	@python3 $(RESET_CROSSINGS_SCRIPT) --level ssu_port --netlist $(RESET_CROSSINGS)/ssu_port/netlist.json \
+	  --summary $(RESET_CROSSINGS)/ssu_port/summary.json > $(RESET_CROSSINGS)/ssu_port/report.txt; \
+	  test -f $(RESET_CROSSINGS)/ssu_port/summary.json \
+	  || { cat $(RESET_CROSSINGS)/ssu_port/report.txt; echo "RESET CROSSINGS FAIL: no summary of ssu_port"; exit 1; }
+	$(call reset_crossings_netlist,mayfly_ssu,mayfly_ssu,$(DESIGN_SOURCES),$(foreach block,$(TOP_BLOCKS),--blackboxed-module $(block)))
+	python3 $(RESET_CROSSINGS_SCRIPT) --level mayfly_ssu --netlist $(RESET_CROSSINGS)/mayfly_ssu/netlist.json \
+	  $(foreach block,$(TOP_BLOCKS),--block $(block)=$(RESET_CROSSINGS)/$(block)/summary.json) \
+	  | tee $(RESET_CROSSINGS)/mayfly_ssu/report.txt
+
+reset-crossings-example:
+	$(call reset_crossings_netlist,example,crossing_example,$(filter rtl/common/%,$(PORT_SOURCES)) \
+	  tests/reset_crossings/crossing_example.sv,$(RESET_CROSSINGS_EXAMPLE_ARGS))
+	python3 $(RESET_CROSSINGS_SCRIPT) --level crossing_example --netlist $(RESET_CROSSINGS)/example/netlist.json \
+	  | tee $(RESET_CROSSINGS)/example/report.txt
