@@ -52,6 +52,9 @@ run_step scan-shift-port $make_command scan-shift LEVEL=ssu_port
 # Four-state reset check with the routed partition netlist
 run_step xprop-netlist $make_command xprop-netlist
 
+# Reset crossings of both levels' RTL
+run_step reset-crossings $make_command reset-crossings
+
 # Own simulation checks
 run_step latency $make_command latency
 run_step xprop $make_command xprop

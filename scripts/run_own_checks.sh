@@ -30,6 +30,7 @@ run_check combined-ir $make_command combined-ir
 run_check remap-cycle $make_command remap-cycle
 run_check buffer-count $make_command check-buffers
 run_check latency $make_command latency
+run_check reset-crossings $make_command reset-crossings
 run_check retire-six $make_command retire-six
 run_check refusal-last $make_command refusal-last
 
