@@ -1,5 +1,6 @@
 # Flat timing of the top and its partitions at one corner
 
+set flow_folder [file normalize [file join [file dirname [info script]] .. .. flow]]
 set start [clock seconds]
 proc progress {text} {
   puts "[expr {[clock seconds] - $::start}] s: $text"
@@ -44,6 +45,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 if {$::env(PORT_CONSTRAINTS) ne ""} {
   source $::env(PORT_CONSTRAINTS)
+}
+
+# Free the clock gates' test enables in shift
+if {$::env(MODE) eq "scan_shift"} {
+  source $flow_folder/shift_case.tcl
+  shift_case
 }
 if {[info exists ::env(CLOCK_SCRIPT)]} {
   source $::env(CLOCK_SCRIPT)
