@@ -126,7 +126,7 @@ $(LAYOUT)/mayfly_ssu/12_clock_eco.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/
 # The top's scan clock branches get their delay after the trees are built,
 # against the shift mode's port budgets
 TREE_mayfly_ssu := 7_scan_balance
-$(LAYOUT)/mayfly_ssu/7_scan_balance.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/scan_balance.tcl constraints/mayfly_ssu/scan_shift.sdc $(LAYOUT)/mayfly_ssu/7_clock_tree.odb $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib)
+$(LAYOUT)/mayfly_ssu/7_scan_balance.odb: $(call sums,flow/kit.tcl flow/mayfly_ssu/settings.tcl flow/mayfly_ssu/scan_balance.tcl flow/shift_case.tcl constraints/mayfly_ssu/scan_shift.sdc $(LAYOUT)/mayfly_ssu/7_clock_tree.odb $(PORT_VIEWS)/ssu_port.lef $(PORT_VIEWS)/ssu_port_slow.lib $(PORT_VIEWS)/ssu_port_fast.lib)
 	$(call run_stage,mayfly_ssu,flow/mayfly_ssu/scan_balance.tcl,$(LAYOUT)/mayfly_ssu/7_clock_tree.odb,$(TIMING_CORNERS) SHIFT_SDC=constraints/mayfly_ssu/scan_shift.sdc)
 
 # Static drop of the top's grid at the bump array, before the top is routed.

@@ -5,9 +5,11 @@ read_db $::env(IN_DB)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Time shift on the built trees
+# Time shift on the built trees, with the clock gates' test enables free
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC) $build/logs/scan_balance_sdc.log
+source $::env(FLOW_DIR)/shift_case.tcl
+shift_case
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
