@@ -123,7 +123,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef &: \
 endef
 
 # Inputs and environment of a mode's sessions, which read every corner: level
-mode_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl \
+mode_inputs = flow/kit.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl flow/shift_case.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call BLOCK_LIBS_$(1),$(corner)))
 mode_environment = CORNERS="$(HANDOFF_CORNERS)" \
   SPEF_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF)/$(1)/$(1)_$(corner).spef)"
@@ -133,9 +133,9 @@ mode_environment = CORNERS="$(HANDOFF_CORNERS)" \
 # level, mode, work folder, corner
 define alone_check
 $(3)/alone_$(4).tsv $(3)/alone_$(4)_read.log $(HANDOFF_WORK)/$(1)/logs/$(2)_alone_$(4).log &: \
-    $(call handoff_sums,flow/kit.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl $(3)/handoff.sdc \
+    $(call handoff_sums,flow/kit.tcl flow/$(1)/settings.tcl flow/handoff_sdc.tcl flow/shift_case.tcl $(3)/handoff.sdc \
     $(HANDOFF)/$(1)/$(1)_$(4).spef $(call BLOCK_LIBS_$(1),$(4))) $(call layout_sums,$(LAYOUT)/$(1)/final.odb)
-	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,CORNERS=$(4) SPEF_FILES="$(4) $(HANDOFF)/$(1)/$(1)_$(4).spef" MODE_SDC=$(3)/handoff.sdc READ_LOG=$(3)/alone_$(4)_read.log SLACK_TABLE=$(3)/alone_$(4).tsv,$(2)_alone_$(4),$(3)/alone_$(4).tsv)
+	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,CORNERS=$(4) SPEF_FILES="$(4) $(HANDOFF)/$(1)/$(1)_$(4).spef" MODE=$(2) MODE_SDC=$(3)/handoff.sdc READ_LOG=$(3)/alone_$(4)_read.log SLACK_TABLE=$(3)/alone_$(4).tsv,$(2)_alone_$(4),$(3)/alone_$(4).tsv)
 
 endef
 
@@ -150,7 +150,7 @@ $(3)/written.sdc $(3)/committed.tsv $(3)/committed_read.log $(HANDOFF_WORK)/$(1)
     $(call handoff_sums,$(call mode_inputs,$(1)) constraints/$(1)/$(2).sdc \
     $(shell sed -n 's/^source[[:space:]]\+//p' constraints/$(1)/$(2).sdc)) $(call layout_sums,$(LAYOUT)/$(1)/final.odb)
 	@mkdir -p $(3)
-	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE_SDC=constraints/$(1)/$(2).sdc READ_LOG=$(3)/committed_read.log SLACK_TABLE=$(3)/committed.tsv OUT_SDC=$(3)/written.sdc,$(2)_committed,$(3)/written.sdc $(3)/committed.tsv)
+	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE=$(2) MODE_SDC=constraints/$(1)/$(2).sdc READ_LOG=$(3)/committed_read.log SLACK_TABLE=$(3)/committed.tsv OUT_SDC=$(3)/written.sdc,$(2)_committed,$(3)/written.sdc $(3)/committed.tsv)
 
 $(3)/handoff.sdc: $(call handoff_sums,scripts/handoff/flat_sdc.py $(3)/written.sdc) $(HANDOFF_WORK)/sdc_args.txt
 	python3 scripts/handoff/flat_sdc.py --title "$(1), mode $(2), on the routed netlist" $(HANDOFF_SDC_ARGS) \
@@ -159,7 +159,7 @@ $(3)/handoff.sdc: $(call handoff_sums,scripts/handoff/flat_sdc.py $(3)/written.s
 
 $(3)/handoff.tsv $(3)/handoff_read.log $(HANDOFF_WORK)/$(1)/logs/$(2)_handoff.log &: \
     $(call handoff_sums,$(call mode_inputs,$(1)) $(3)/handoff.sdc) $(call layout_sums,$(LAYOUT)/$(1)/final.odb)
-	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE_SDC=$(3)/handoff.sdc READ_LOG=$(3)/handoff_read.log SLACK_TABLE=$(3)/handoff.tsv,$(2)_handoff,$(3)/handoff.tsv)
+	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(call mode_environment,$(1)) MODE=$(2) MODE_SDC=$(3)/handoff.sdc READ_LOG=$(3)/handoff_read.log SLACK_TABLE=$(3)/handoff.tsv,$(2)_handoff,$(3)/handoff.tsv)
 
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call handoff_sums,scripts/handoff/compare_sdc.py \
     $(addprefix $(3)/,committed.tsv handoff.tsv handoff.sdc committed_read.log handoff_read.log) \

@@ -30,6 +30,19 @@ set_propagated_clock [all_clocks]
 read_wires
 progress "constraints read from $::env(MODE_SDC)"
 
+# Write the constraints as the timer holds them, every helper call resolved
+if {[info exists ::env(OUT_SDC)]} {
+  write_sdc $::env(OUT_SDC)
+  progress "constraints written to $::env(OUT_SDC)"
+}
+
+# Free the clock gates' test enables in shift. The constraints are written
+# first, so that the hand-off keeps the case on the scan_en port.
+if {$::env(MODE) eq "scan_shift"} {
+  source $::env(FLOW_DIR)/shift_case.tcl
+  shift_case
+}
+
 # Write the worst setup and hold slack of each path group at every corner.
 # A group heading without exactly one parsed endpoint line stops the run.
 set table [open $::env(SLACK_TABLE) w]
@@ -62,9 +75,3 @@ foreach corner_name $corners {
 }
 close $table
 progress "slack of each group written to $::env(SLACK_TABLE)"
-
-# Write the constraints as the timer holds them, every helper call resolved
-if {[info exists ::env(OUT_SDC)]} {
-  write_sdc $::env(OUT_SDC)
-  progress "constraints written to $::env(OUT_SDC)"
-}
