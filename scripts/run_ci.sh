@@ -46,6 +46,9 @@ run_step check-floorplan-port $make_command check-floorplan-port
 # Stack tree skew and insertion of the routed partition
 run_step clock-tree-port $make_command clock-tree-port
 
+# Shift case of the own timer sessions on a small gated block
+run_step gated-shift $make_command gated-shift
+
 # Scan shift through both chains of the routed partition
 run_step scan-shift-port $make_command scan-shift LEVEL=ssu_port
 

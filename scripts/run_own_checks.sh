@@ -23,6 +23,7 @@ run_check rate-switch-port $make_command rate-switch RATE_SWITCH_NETLIST=build/l
 run_check rate-switch-timed-slow $make_command rate-switch-timed RATE_SWITCH_CORNER=slow
 run_check rate-switch-timed-fast $make_command rate-switch-timed RATE_SWITCH_CORNER=fast
 run_check port-buffers-top $make_command port-buffers-top
+run_check gated-shift $make_command gated-shift
 run_check flat-timing $make_command flat-timing
 run_check clk-core-skew $make_command clk-core-skew
 run_check stack-skew $make_command stack-skew

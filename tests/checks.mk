@@ -206,6 +206,18 @@ clock-tree-port: $(LAYOUT)/ssu_port/final.odb
 	  --stack-mux-pin u_rate_mux.u_stack_clock_mux.u_output/Y --timer $(TIMER) \
 	  --out $(CHECKS)/clock-tree-port $(CLOCK_TREE_ARGS) | tee $(CHECKS)/clock-tree-port.txt
 
+# Shift case of the own timer sessions, on a small block that the check
+# writes into its folder: without load gates the sessions must time it as with
+# the case on the scan_en port, with them every register must take its clock,
+# and constraints without the shift case must stop the session. It can be seen
+# to fail with SHIFT_CASE=port, which leaves the case on the port in every own
+# shift session.
+.PHONY: gated-shift
+gated-shift:
+	@mkdir -p $(CHECKS)/gated-shift
+	python3 tests/gated_shift/gated_shift.py --timer $(TIMER) --out $(CHECKS)/gated-shift \
+	  | tee $(CHECKS)/gated-shift.txt
+
 # Scan shift through every chain of a level's routed netlist. The check can be
 # seen to fail with SCAN_SHIFT_BREAK=CHAIN:POSITION (stack:600, say), which
 # simulates a netlist copy where that flop takes its predecessor's scan input.
