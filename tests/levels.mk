@@ -23,9 +23,11 @@ LEVELS_TIMING = --top-signoff $(TOP_SIGNOFF) --port-signoff $(PORT_SIGNOFF) --sd
 .PHONY: flat-timing clk-core-skew stack-skew clock-reports combined-ir scan-windows
 
 # Setup and hold of the top linked flat with its routed partitions, every
-# mode at the slow and fast corners. It can be seen to fail with
-# FLAT_TIMING_ARGS=--margin=900, or with --no-port-constraints, which times
-# the partitions' crossings as synchronous.
+# mode at the slow and fast corners. In scan_shift each session puts the
+# shift case on the scan flops and stops on a register left without a clock.
+# It can be seen to fail with FLAT_TIMING_ARGS=--margin=900, or with
+# --no-port-constraints, which times the partitions' crossings as
+# synchronous.
 FLAT_TIMING_ARGS ?=
 
 flat-timing:
