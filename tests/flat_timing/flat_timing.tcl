@@ -47,7 +47,9 @@ if {$::env(PORT_CONSTRAINTS) ne ""} {
   source $::env(PORT_CONSTRAINTS)
 }
 
-# Free the clock gates' test enables in shift
+# Free the clock gates' test enables in shift. Note that the port budgets
+# were set at the read from the mean arrival of the ungated registers alone,
+# since the gated ones had no rising edge then.
 if {$::env(MODE) eq "scan_shift"} {
   source $flow_folder/shift_case.tcl
   shift_case
