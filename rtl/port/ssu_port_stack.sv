@@ -140,8 +140,8 @@ module ssu_port_stack #(
   assign issue_allowed = (rate_state_q == RATE_RUN) & matched & core_up;
   assign flow_allowed = (rate_state_q != RATE_SWITCH) & matched;
 
-  // Command output. The register takes the FIFO head whenever it is free,
-  // so that command_ready only enables it.
+  // Command output. The register takes a word only as it pops it, since the
+  // FIFO writes its next free entry on every core edge with space.
   assign command_accept = command_valid_q & command_ready;
   assign command_take = !command_valid_q | command_ready;
   assign command_read_enable = command_take & command_read_valid & issue_allowed;
@@ -159,10 +159,14 @@ module ssu_port_stack #(
   end
 
   always_ff @(posedge clk) begin
-    if (command_take) begin
+    if (command_read_enable) begin
       {command_op_q, command_addr_q, command_tag_q} <= command_read_data;
     end
   end
+
+  // Check that the command pins change only with a popped word
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $changed({command_op_q, command_addr_q, command_tag_q}) |-> $past(command_read_enable));
 
   assign stk_cmd_valid = command_valid_q;
   assign stk_cmd_op = command_op_q;
