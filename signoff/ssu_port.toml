@@ -93,8 +93,11 @@ reason = "scan flops are swapped in and stitched at layout"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_stk_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.held_n", "u_stack_reset_sync.meta", "u_stack_reset_sync.held_n",
+      "u_rate_mux.u_full_enable_sync.meta", "u_rate_mux.u_full_enable_sync.q",
+      "u_rate_mux.u_reduced_enable_sync.meta", "u_rate_mux.u_reduced_enable_sync.q"]
 modes = ["func_full", "func_reduced"]
-reason = "raw resets from outside pins, asserted at any time and released through reset synchronizers"
+reason = "raw resets from outside pins, asserted at any time. Each clears only its own side's reset synchronizer, and the stack reset also the rate mux's branch enable synchronizers, which run on that stack's own clocks. The other side sees either reset only through the synchronizer of the released reset."
 
 [[crossing]]
 scheme = "static"
@@ -106,7 +109,7 @@ reason = "the tester holds every reset released while it shifts"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_*_fifo.write_gray_q", "u_*_fifo.read_gray_q"]
-reason = "Gray pointers of the asynchronous FIFOs, one bit changing at each step"
+reason = "Gray pointers of the asynchronous FIFOs, one bit changing at each step. A reset moves a pointer back in one jump, and the receiving side is reset by its view of the same reset before it uses the synchronized copy."
 
 [[crossing]]
 scheme = "qualified"
@@ -125,6 +128,12 @@ scheme = "synchroniser"
 from = ["u_stack_reset_sync.held_n"]
 to = ["u_stack_alive_sync.meta"]
 reason = "the stack side's released reset, which tells the core side that the stack side runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.held_n"]
+to = ["u_core_up_sync.meta"]
+reason = "the core side's released reset, which tells the stack side that the core side runs"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -103,6 +103,11 @@ set stack_gate_enables [get_pins {u_rate_mux.u_gate_full.u_icg/SE u_rate_mux.u_g
 # in place of the crossing bounds between those clocks, and drop hold.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $stack_gate_enables
 set_false_path -hold -from [get_ports scan_en] -to $stack_gate_enables
+# test_mode also holds the branch enable synchronizers of the rate mux
+# released, on the stack source clocks. It changes only while every clock is
+# stopped, so bound it by one scan period there as well, and drop hold.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode] -to [get_clocks {clk_stk_full clk_stk_red}]
+set_false_path -hold -from [get_ports test_mode] -to [get_clocks {clk_stk_full clk_stk_red}]
 
 # Resets
 # Bound each raw reset by one period of the fastest clock it reaches, and

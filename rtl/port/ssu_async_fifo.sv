@@ -5,7 +5,6 @@ module ssu_async_fifo #(
   parameter int DEPTH      = 8,
   parameter int FREE_WIDTH = $clog2(DEPTH + 1)
 ) (
-  input  logic                  test_mode,
   input  logic                  write_rst_n,
   input  logic                  read_rst_n,
 
@@ -74,9 +73,6 @@ module ssu_async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic write_side_rst_n;
-  logic read_side_rst_n;
-
   pointer_t write_index_q;
   pointer_t write_gray_q;
   address_t write_address_q;
@@ -92,21 +88,6 @@ module ssu_async_fifo #(
   level_t   count_q;
   logic     popped_q;
   logic     read_pop;
-
-  // Reset both sides from either domain's reset
-  ssu_reset_sync u_write_reset_sync (
-    .clk       (write_clk),
-    .rst_in_n  (write_rst_n & read_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (write_side_rst_n)
-  );
-
-  ssu_reset_sync u_read_reset_sync (
-    .clk       (read_clk),
-    .rst_in_n  (write_rst_n & read_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (read_side_rst_n)
-  );
 
   // Cross the pointers
   ssu_sync #(
@@ -126,10 +107,10 @@ module ssu_async_fifo #(
   );
 
   // Write side
-  assign write_push = write_enable & write_side_rst_n;
+  assign write_push = write_enable & write_rst_n;
 
   always_ff @(posedge write_clk) begin
-    if (!write_side_rst_n) begin
+    if (!write_rst_n) begin
       write_index_q <= '0;
       write_gray_q <= to_gray('0);
       write_address_q <= '0;
@@ -158,12 +139,12 @@ module ssu_async_fifo #(
   end
 
   // Read side
-  assign read_valid = read_side_rst_n & (count_q > level_t'(popped_q));
+  assign read_valid = read_rst_n & (count_q > level_t'(popped_q));
   assign read_pop = read_enable & read_valid;
   assign read_data = storage[read_address_q];
 
   always_ff @(posedge read_clk) begin
-    if (!read_side_rst_n) begin
+    if (!read_rst_n) begin
       read_index_q <= '0;
       read_gray_q <= to_gray('0);
       read_address_q <= '0;
@@ -181,20 +162,20 @@ module ssu_async_fifo #(
   end
 
   // Check that every pointer step changes one bit, wrap included
-  assert property (@(posedge write_clk) disable iff (!write_side_rst_n)
+  assert property (@(posedge write_clk) disable iff (!write_rst_n)
     $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
 
-  assert property (@(posedge read_clk) disable iff (!read_side_rst_n)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
     $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
 
   // Check that a synchronized pointer is always one of the used codes and
   // moves forward by fewer than DEPTH entries an edge. A write pointer from
   // the faster core clock can take two steps within one stack period, so its
   // synchronized copy may change two bits on one edge.
-  assert property (@(posedge read_clk) disable iff (!read_side_rst_n)
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
     valid_move($past(write_gray_seen), write_gray_seen));
 
-  assert property (@(posedge write_clk) disable iff (!write_side_rst_n)
+  assert property (@(posedge write_clk) disable iff (!write_rst_n)
     valid_move($past(read_gray_seen), read_gray_seen));
 
 endmodule

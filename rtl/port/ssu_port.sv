@@ -66,6 +66,8 @@ module ssu_port #(
   logic clk_stack;
   logic core_rst_n;
   logic stack_rst_n;
+  logic core_fifo_rst_n;
+  logic stack_fifo_rst_n;
 
   // Core side to stack side
   logic         core_up;
@@ -168,29 +170,26 @@ module ssu_port #(
     .rst_out_n (stack_rst_n)
   );
 
-  // Tell each side whether the other side is out of reset. Each of these
-  // synchronizers is cleared at once by the other side's raw reset, and the
-  // stack side counts as out of reset only once its own synchronizer has
-  // released it.
-  ssu_sync_reset u_core_up_sync (
-    .clk   (clk_stack),
-    .rst_n (rst_core_n),
-    .d     (1'b1),
-    .q     (core_up)
+  // Tell each side whether the other side is out of reset. Plain
+  // synchronizers carry each side's released reset, so that a reset reaches
+  // the other side's registers only on that side's clock.
+  ssu_sync u_core_up_sync (
+    .clk (clk_stack),
+    .d   (core_rst_n),
+    .q   (core_up)
   );
 
-  ssu_sync_reset u_stack_alive_sync (
-    .clk   (clk_core),
-    .rst_n (rst_stk_n),
-    .d     (stack_rst_n),
-    .q     (stack_alive_seen)
+  ssu_sync u_stack_alive_sync (
+    .clk (clk_core),
+    .d   (stack_rst_n),
+    .q   (stack_alive_seen)
   );
 
   // Carry the clean report low from the first instant of a core reset, so
   // that a report from before the reset can never release the credits
   ssu_sync_reset u_stack_clean_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (core_rst_n),
     .d     (stack_clean_raw & core_up),
     .q     (stack_clean)
   );
@@ -240,7 +239,7 @@ module ssu_port #(
 
   ssu_sync_reset u_rate_ack_sync (
     .clk   (clk_stack),
-    .rst_n (rst_stk_n),
+    .rst_n (stack_rst_n),
     .d     (stk_rate_ack),
     .q     (rate_ack_seen)
   );
@@ -251,18 +250,16 @@ module ssu_port #(
     .q   (rate_taken_seen)
   );
 
-  ssu_sync_reset u_rate_busy_sync (
-    .clk   (clk_core),
-    .rst_n (rst_stk_n),
-    .d     (stack_rate_busy),
-    .q     (rate_busy_seen)
+  ssu_sync u_rate_busy_sync (
+    .clk (clk_core),
+    .d   (stack_rate_busy),
+    .q   (rate_busy_seen)
   );
 
-  ssu_sync_reset u_rate_current_sync (
-    .clk   (clk_core),
-    .rst_n (rst_stk_n),
-    .d     (stk_rate),
-    .q     (rate_current)
+  ssu_sync u_rate_current_sync (
+    .clk (clk_core),
+    .d   (stk_rate),
+    .q   (rate_current)
   );
 
   assign rate_busy = rate_busy_q;
@@ -356,14 +353,18 @@ module ssu_port #(
   );
 
   // Crossing FIFOs
+  // Reset each side of a FIFO by its own domain's reset and by the
+  // synchronized view of the other side's reset
+  assign core_fifo_rst_n = core_rst_n & stack_alive_seen;
+  assign stack_fifo_rst_n = stack_rst_n & core_up;
+
   ssu_async_fifo #(
     .WIDTH      (49),
     .DEPTH      (FIFO_DEPTH),
     .FREE_WIDTH (FREE_WIDTH)
   ) u_cmd_fifo (
-    .test_mode    (test_mode),
-    .write_rst_n  (rst_core_n),
-    .read_rst_n   (rst_stk_n),
+    .write_rst_n  (core_fifo_rst_n),
+    .read_rst_n   (stack_fifo_rst_n),
     .write_clk    (clk_core),
     .write_enable (command_write_enable),
     .write_data   (command_write_data),
@@ -379,9 +380,8 @@ module ssu_port #(
     .DEPTH      (FIFO_DEPTH),
     .FREE_WIDTH (FREE_WIDTH)
   ) u_wr_fifo (
-    .test_mode    (test_mode),
-    .write_rst_n  (rst_core_n),
-    .read_rst_n   (rst_stk_n),
+    .write_rst_n  (core_fifo_rst_n),
+    .read_rst_n   (stack_fifo_rst_n),
     .write_clk    (clk_core),
     .write_enable (data_write_enable),
     .write_data   (data_write_data),
@@ -397,9 +397,8 @@ module ssu_port #(
     .DEPTH      (FIFO_DEPTH),
     .FREE_WIDTH (FREE_WIDTH)
   ) u_rd_fifo (
-    .test_mode    (test_mode),
-    .write_rst_n  (rst_stk_n),
-    .read_rst_n   (rst_core_n),
+    .write_rst_n  (stack_fifo_rst_n),
+    .read_rst_n   (core_fifo_rst_n),
     .write_clk    (clk_stack),
     .write_enable (response_write_enable),
     .write_data   (response_write_data),

@@ -12,6 +12,7 @@ module ssu_rate_mux (
   output logic clk_out
 );
 
+  logic enable_rst_n;
   logic full_active;
   logic full_request;
   logic reduced_request;
@@ -22,12 +23,15 @@ module ssu_rate_mux (
   assign full_request = !reduced_select & !reduced_active;
   assign reduced_request = reduced_select & !full_active;
 
+  // Keep the rate through a reset pin that falls in test mode
+  assign enable_rst_n = rst_n | test_mode;
+
   // Synchronize each enable to its own source clock
   ssu_sync_reset #(
     .RESET_VALUE (1'b1)
   ) u_full_enable_sync (
     .clk   (clk_full),
-    .rst_n (rst_n),
+    .rst_n (enable_rst_n),
     .d     (full_request),
     .q     (full_active)
   );
@@ -36,7 +40,7 @@ module ssu_rate_mux (
     .RESET_VALUE (1'b0)
   ) u_reduced_enable_sync (
     .clk   (clk_reduced),
-    .rst_n (rst_n),
+    .rst_n (enable_rst_n),
     .d     (reduced_request),
     .q     (reduced_active)
   );
