@@ -180,9 +180,7 @@ The handshake has four phases on ``clk_reg``. You raise ``reg_req`` with
 ``reg_ack`` when the access is done, you drop ``reg_req``, and the block drops
 ``reg_ack``. The inputs must stay stable while ``reg_req`` is high. An access
 takes fewer than 16 ``clk_reg`` cycles, including the first access after
-``rst_reg_n``, which waits while the registers reload. The one exception is a
-``RATE_SEL`` write while an earlier rate change is still being handed to the
-ports, which is acknowledged when that hand-over ends. A read of an unused
+``rst_reg_n``, which waits while the registers reload. A read of an unused
 address returns zero, and a write to one, or to a read-only register, has no
 effect.
 
@@ -266,11 +264,12 @@ Offset      Name             Access Fields
 ``0x001C``  ``WALK_MOVED``   RO     [12:0] groups moved by the current or last walk
 =========== ================ ====== ===========================================================
 
-A write to ``RATE_SEL`` starts a rate change on every port whose new bit
-differs from its current rate in ``RATE_STATUS``. A write while an earlier
-change is still being handed to the ports is acknowledged once that hand-over
-ends, and the last value written wins. A port changes rate only when told to,
-so ``RATE_SEL`` after a register reset reads the rates that the ports run at.
+Every write to ``RATE_SEL`` is handed to every port, and a port whose bit
+differs from the rate that it runs at or is changing to changes rate. The last
+value written wins, also for writes during a change and during ``rst_core_n``,
+which the ports take once the core side is out of reset. A port changes rate
+only when told to, so ``RATE_SEL`` after a register reset reads the rates that
+the ports run at.
 After ``rst_stk_n_N`` port N runs at full rate and ``RATE_SEL`` keeps its bit,
 so writing the same value again starts the change again. ``RATE_STATUS``
 follows the ports within about 20 ``clk_reg`` cycles.

@@ -67,13 +67,13 @@ scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 to = ["u_core_reset_sync.meta", "u_core_reset_sync.held_n", "u_reg_reset_sync.meta", "u_reg_reset_sync.held_n"]
 modes = ["func_full", "func_reduced"]
-reason = "raw resets from outside pins, asserted at any time and released through reset synchronizers"
+reason = "raw resets from outside pins, asserted at any time, each into its own domain's reset synchronizer, which clears at once and releases on the second edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["func_full", "func_reduced"]
-reason = "the raw core reset also gates the handshake signals between the top and the partitions, and every register that it reaches this way is cleared through the core reset synchronizer at the next edge, within the one core period that bounds the path"
+reason = "the raw core reset also gates the handshake signals between the top and the partitions, and enters each partition at its reset pin, where only the partition's own core reset synchronizer takes it. Every core register that it reaches through a gated handshake signal takes the gated value or is cleared through the core reset synchronizer at the next edge, within the one core period that bounds the path"
 
 [[crossing]]
 scheme = "other"
@@ -107,6 +107,11 @@ reason = "request and acknowledge levels of the four-phase handshakes between th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_block.retire_request_stack", "u_register_block.rate_change_reg", "u_register_block.rate_target_reg",
-        "u_register_block.mirror_snapshot", "u_register_block.reload_data"]
+from = ["u_register_block.retire_request_stack", "u_register_block.mirror_snapshot", "u_register_block.reload_data"]
 reason = "words held steady by the sending side from its request until the acknowledge, and taken only once the request is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_block.rate_select"]
+to = ["u_register_block.u_rate_select_sync.meta"]
+reason = "the rates written to RATE_SEL, synchronized bit by bit, because each port follows its own bit alone, and every write is handed over by a request that leaves at least one register cycle after the write"

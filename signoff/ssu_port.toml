@@ -121,7 +121,7 @@ reason = "FIFO words, read only once the synchronized write pointer has passed t
 scheme = "synchroniser"
 from = ["rate_toggle_q", "rate_target_q", "u_stack.taken_q", "u_stack.busy_q", "u_stack.rate_q", "u_stack.clean_q"]
 gated_by = ["u_core_up_sync.q"]
-reason = "rate request toggle and target, and the stack side's taken toggle, rate, busy and clean status, each a level held until the other side has seen it"
+reason = "rate request toggle and wanted rate, and the stack side's taken toggle, rate, busy and clean status, each a level held until the other side has seen it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -202,7 +202,7 @@ module ssu_port #(
     end
   end
 
-  // Rate request, sent as a toggle one cycle after its target
+  // Wanted rate, followed one cycle later by a toggle for each request
   always_ff @(posedge clk_core) begin
     if (rate_set) begin
       rate_target_q <= rate_target;

@@ -56,7 +56,7 @@ module ssu_port_stack #(
 
   rate_state_t rate_state_q;
   logic        select_q;
-  logic        want_q;
+  logic        armed_q;
   logic        taken_q;
   logic        busy_q;
   logic        rate_q;
@@ -332,7 +332,10 @@ module ssu_port_stack #(
   assign clean = clean_q;
 
   // Rate change: stop issuing, finish the owed beats and outstanding
-  // commands, then move the select and wait for the controller
+  // commands, then move the select and wait for the controller. The first
+  // request after a stack reset arms the port, which from then on follows
+  // the wanted rate, so that the last request wins however many reach it
+  // during one change.
   assign quiet = !command_valid_q & !data_valid_q & (owed_q == '0) &
                  (outstanding_q == '0) & !response_valid_q;
 
@@ -340,7 +343,7 @@ module ssu_port_stack #(
     if (!rst_n) begin
       rate_state_q <= RATE_RUN;
       select_q <= 1'b0;
-      want_q <= 1'b0;
+      armed_q <= 1'b0;
       taken_q <= core_up & rate_toggle;
       busy_q <= 1'b0;
       rate_q <= 1'b0;
@@ -348,14 +351,14 @@ module ssu_port_stack #(
       rate_q <= reduced_active;
       case (rate_state_q)
         RATE_RUN: begin
-          if (rate_toggle != taken_q) begin
+          if ((rate_toggle != taken_q) | (armed_q & (rate_target != select_q))) begin
             busy_q <= 1'b1;
             rate_state_q <= RATE_TAKE;
           end
         end
         RATE_TAKE: begin
-          want_q <= rate_target;
-          taken_q <= !taken_q;
+          armed_q <= 1'b1;
+          taken_q <= rate_toggle;
           if (rate_target == select_q) begin
             busy_q <= 1'b0;
             rate_state_q <= RATE_RUN;
@@ -364,8 +367,11 @@ module ssu_port_stack #(
           end
         end
         RATE_QUIESCE: begin
-          if (quiet) begin
-            select_q <= want_q;
+          if (rate_target == select_q) begin
+            busy_q <= 1'b0;
+            rate_state_q <= RATE_RUN;
+          end else if (quiet) begin
+            select_q <= rate_target;
             rate_state_q <= RATE_SWITCH;
           end
         end

@@ -53,8 +53,7 @@ module ssu_register_block (
   logic [2:0]  retire_request_stack;
   logic        retire_ack_reg;
   logic        rate_request;
-  logic [7:0]  rate_change_reg;
-  logic [7:0]  rate_target_reg;
+  logic        rate_pending;
   logic        rate_ack_reg;
   logic        mirror_request_reg;
   logic        mirror_ack;
@@ -74,6 +73,7 @@ module ssu_register_block (
   logic        retire_request_core;
   logic        retire_ack_q;
   logic        rate_request_core;
+  logic [7:0]  rate_select_core;
   logic        rate_ack;
   logic        mirror_request;
   logic        mirror_ack_core;
@@ -89,8 +89,8 @@ module ssu_register_block (
   logic [7:0]  request_mask;
   logic        retire_refuse;
   logic [1:0]  retire_reason;
-  logic        rate_idle;
-  logic [7:0]  rate_change;
+  logic        rate_write;
+  logic        rate_launch;
   logic [11:0] current_group;
   logic [31:0] read_value;
 
@@ -152,6 +152,13 @@ module ssu_register_block (
     .q(rate_request_core)
   );
 
+  // Each port follows its own bit alone, so the bits cross one by one
+  ssu_sync #(.WIDTH(8)) u_rate_select_sync (
+    .clk(clk_core),
+    .d(rate_select),
+    .q(rate_select_core)
+  );
+
   ssu_sync_reset u_mirror_ack_sync (
     .clk(clk_core),
     .rst_n(rst_core_n),
@@ -187,13 +194,13 @@ module ssu_register_block (
     end
   end
 
-  assign rate_idle = !rate_request && !rate_ack_reg;
-  assign rate_change = reg_wdata[7:0] ^ status_reg[7:0];
   assign current_group = mirror_progress[12] ? 12'hFFF : mirror_progress[11:0];
+  assign access = reg_req && !ack_q && settled;
 
-  // Wait for a free rate channel before taking a rate write
-  assign access = reg_req && !ack_q && settled
-               && !(reg_write && (reg_addr == ADDRESS_RATE_SEL) && !rate_idle);
+  // Hand each rate write to the ports once the channel is free. A write
+  // during a hand-over is acknowledged at once and waits as pending.
+  assign rate_write = access && reg_write && (reg_addr == ADDRESS_RATE_SEL);
+  assign rate_launch = rate_pending && !rate_request && !rate_ack_reg;
 
   always_comb begin
     case (reg_addr)
@@ -220,7 +227,7 @@ module ssu_register_block (
         settled <= 1'b1;
         rate_select <= status_reg[7:0];
       end
-    end else if (access && reg_write && (reg_addr == ADDRESS_RATE_SEL)) begin
+    end else if (rate_write) begin
       rate_select <= reg_wdata[7:0];
     end
   end
@@ -233,6 +240,7 @@ module ssu_register_block (
       refuse_reason <= 2'd0;
       retire_request <= 1'b0;
       rate_request <= 1'b0;
+      rate_pending <= 1'b0;
     end else begin
       if (access) begin
         ack_q <= 1'b1;
@@ -248,11 +256,12 @@ module ssu_register_block (
       end else if (retire_request && retire_ack_reg) begin
         retire_request <= 1'b0;
       end
-      if (access && reg_write && (reg_addr == ADDRESS_RATE_SEL) && (rate_change != 8'd0)) begin
+      if (rate_launch) begin
         rate_request <= 1'b1;
       end else if (rate_request && rate_ack_reg) begin
         rate_request <= 1'b0;
       end
+      rate_pending <= rate_write || (rate_pending && !rate_launch);
     end
   end
 
@@ -262,10 +271,6 @@ module ssu_register_block (
     end
     if (access && reg_write && (reg_addr == ADDRESS_RETIRE) && reg_wdata[31] && !retire_refuse) begin
       retire_request_stack <= request_stack;
-    end
-    if (access && reg_write && (reg_addr == ADDRESS_RATE_SEL)) begin
-      rate_change_reg <= rate_change;
-      rate_target_reg <= reg_wdata[7:0];
     end
   end
 
@@ -326,7 +331,7 @@ module ssu_register_block (
   assign retire_valid = retire_request_core && !retire_ack_q;
   assign retire_stack = retire_request_stack;
 
-  // Pulse the rate events to the ports
+  // Pulse each write to every port with the rates written
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       rate_ack <= 1'b0;
@@ -336,8 +341,8 @@ module ssu_register_block (
       rate_set <= '0;
       if (rate_request_core && !rate_ack) begin
         rate_ack <= 1'b1;
-        rate_set <= rate_change_reg;
-        rate_target <= (rate_target & ~rate_change_reg) | (rate_target_reg & rate_change_reg);
+        rate_set <= '1;
+        rate_target <= rate_select_core;
       end else if (!rate_request_core && rate_ack) begin
         rate_ack <= 1'b0;
       end
