@@ -56,4 +56,5 @@ eco-trial5    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             
               (ECO)
 release-4     all three  sign-off,      +15.7    0        +10.7 0 (GR)          0       PASS / OPEN / OPEN release-4.rst
                          hand-off
+port-resets-1 ssu_port   crossings      +5.2     0        +9.7  not read        n/a     13 of 13 crossings port-resets-1.rst
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
