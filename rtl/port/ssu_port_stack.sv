@@ -56,7 +56,7 @@ module ssu_port_stack #(
 
   rate_state_t rate_state_q;
   logic        select_q;
-  logic        want_q;
+  logic        armed_q;
   logic        taken_q;
   logic        busy_q;
   logic        rate_q;
@@ -140,8 +140,8 @@ module ssu_port_stack #(
   assign issue_allowed = (rate_state_q == RATE_RUN) & matched & core_up;
   assign flow_allowed = (rate_state_q != RATE_SWITCH) & matched;
 
-  // Command output. The register takes the FIFO head whenever it is free,
-  // so that command_ready only enables it.
+  // Command output. The register takes a word only as it pops it, since the
+  // FIFO writes its next free entry on every core edge with space.
   assign command_accept = command_valid_q & command_ready;
   assign command_take = !command_valid_q | command_ready;
   assign command_read_enable = command_take & command_read_valid & issue_allowed;
@@ -159,10 +159,14 @@ module ssu_port_stack #(
   end
 
   always_ff @(posedge clk) begin
-    if (command_take) begin
+    if (command_read_enable) begin
       {command_op_q, command_addr_q, command_tag_q} <= command_read_data;
     end
   end
+
+  // Check that the command pins change only with a popped word
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $changed({command_op_q, command_addr_q, command_tag_q}) |-> $past(command_read_enable));
 
   assign stk_cmd_valid = command_valid_q;
   assign stk_cmd_op = command_op_q;
@@ -328,7 +332,10 @@ module ssu_port_stack #(
   assign clean = clean_q;
 
   // Rate change: stop issuing, finish the owed beats and outstanding
-  // commands, then move the select and wait for the controller
+  // commands, then move the select and wait for the controller. The first
+  // request after a stack reset arms the port, which from then on follows
+  // the wanted rate, so that the last request wins however many reach it
+  // during one change.
   assign quiet = !command_valid_q & !data_valid_q & (owed_q == '0) &
                  (outstanding_q == '0) & !response_valid_q;
 
@@ -336,7 +343,7 @@ module ssu_port_stack #(
     if (!rst_n) begin
       rate_state_q <= RATE_RUN;
       select_q <= 1'b0;
-      want_q <= 1'b0;
+      armed_q <= 1'b0;
       taken_q <= core_up & rate_toggle;
       busy_q <= 1'b0;
       rate_q <= 1'b0;
@@ -344,14 +351,14 @@ module ssu_port_stack #(
       rate_q <= reduced_active;
       case (rate_state_q)
         RATE_RUN: begin
-          if (rate_toggle != taken_q) begin
+          if ((rate_toggle != taken_q) | (armed_q & (rate_target != select_q))) begin
             busy_q <= 1'b1;
             rate_state_q <= RATE_TAKE;
           end
         end
         RATE_TAKE: begin
-          want_q <= rate_target;
-          taken_q <= !taken_q;
+          armed_q <= 1'b1;
+          taken_q <= rate_toggle;
           if (rate_target == select_q) begin
             busy_q <= 1'b0;
             rate_state_q <= RATE_RUN;
@@ -360,8 +367,11 @@ module ssu_port_stack #(
           end
         end
         RATE_QUIESCE: begin
-          if (quiet) begin
-            select_q <= want_q;
+          if (rate_target == select_q) begin
+            busy_q <= 1'b0;
+            rate_state_q <= RATE_RUN;
+          end else if (quiet) begin
+            select_q <= rate_target;
             rate_state_q <= RATE_SWITCH;
           end
         end
