@@ -29,11 +29,14 @@ module ssu_fabric_monitor
   logic waiting_err = 1'b0;
   int unsigned beats = 0;
 
-  // Drop the requests inside the slice at a core reset
+  // Drop the requests inside the slice at a core reset, but not at a pulse
+  // in test mode, which leaves them in place
   always @(negedge rst_n) begin
     if (released) begin
-      reference.core_reset();
-      in_read = 1'b0;
+      if (!resets_keep_state) begin
+        reference.core_reset();
+        in_read = 1'b0;
+      end
       waiting = 1'b0;
       #(core_period * 0.01);
       assert (req_ready === 1'b0 && rsp_valid === 1'b0)

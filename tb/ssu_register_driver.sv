@@ -58,6 +58,14 @@ module ssu_register_driver
   // Raise the request at once, after the caller has aligned to the clock
   task automatic access_now(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     int cycles;
+    access_within(write, addr, wdata, ACCESS_LIMIT, rdata, cycles);
+  endtask
+
+  // Hold the request up to a limit of cycles and return the cycles to the
+  // acknowledge
+  task automatic access_within(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input int limit,
+                               output logic [31:0] rdata, output int cycles);
+    int falling;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = wdata;
@@ -73,8 +81,8 @@ module ssu_register_driver
         rdata = reg_rdata;
         break;
       end
-      if (cycles >= ACCESS_LIMIT) begin
-        report_error($sformatf("register %s of %04h not acknowledged within %0d clk_reg cycles", op_name(write), addr, ACCESS_LIMIT));
+      if (cycles >= limit) begin
+        report_error($sformatf("register %s of %04h not acknowledged within %0d clk_reg cycles", op_name(write), addr, limit));
         break;
       end
     end
@@ -85,14 +93,14 @@ module ssu_register_driver
     // Release and wait for the acknowledge to fall
     @(negedge clk);
     reg_req = 1'b0;
-    cycles = 0;
+    falling = 0;
     forever begin
       @(posedge clk);
-      cycles++;
+      falling++;
       if (reg_ack === 1'b0) begin
         break;
       end
-      if (cycles >= ACCESS_LIMIT) begin
+      if (falling >= ACCESS_LIMIT) begin
         report_error($sformatf("reg_ack of %04h stayed high after the request fell", addr));
         break;
       end
@@ -102,6 +110,12 @@ module ssu_register_driver
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     @(negedge clk);
     access_now(write, addr, wdata, rdata);
+  endtask
+
+  task automatic access_counted(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input int limit,
+                                output logic [31:0] rdata, output int cycles);
+    @(negedge clk);
+    access_within(write, addr, wdata, limit, rdata, cycles);
   endtask
 
   task automatic write_register(input logic [15:0] addr, input logic [31:0] data);

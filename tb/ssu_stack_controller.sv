@@ -68,6 +68,11 @@ module ssu_stack_controller
   bit presented_at_core_reset = 1'b0;
   bit beat_presented_at_core_reset = 1'b0;
 
+  // Command fields at the edge before, for the hold check
+  bit fields_seen = 1'b0;
+  logic valid_before = 1'b0;
+  logic [48:0] fields_before = '0;
+
   // Beats presented but not yet taken
   bit cmd_waiting = 1'b0;
   logic [1:0] waiting_op = '0;
@@ -130,14 +135,17 @@ module ssu_stack_controller
     end
   end
 
-  // Forget commands and unflushed lines at a stack reset
+  // Forget commands and unflushed lines at a stack reset. A pulse in test
+  // mode only withdraws what is on the pins.
   always @(negedge rst_n) begin
     if (released) begin
-      reference.stack_reset_begin(PORT);
-      clear_state();
+      if (!resets_keep_state) begin
+        reference.stack_reset_begin(PORT);
+        clear_state();
+        requested_rate[PORT] = 1'b0;
+      end
       cmd_waiting = 1'b0;
       wr_waiting = 1'b0;
-      requested_rate[PORT] = 1'b0;
       drive_idle();
       #(core_period * 0.01);
       assert (cmd_valid === 1'b0 && wr_valid === 1'b0 && rsp_ready === 1'b0)
@@ -146,7 +154,7 @@ module ssu_stack_controller
   end
 
   always @(posedge rst_n) begin
-    if (released) begin
+    if (released && !resets_keep_state) begin
       reference.stack_reset_end(PORT);
       first_command_pending = 1'b1;
     end
@@ -156,7 +164,7 @@ module ssu_stack_controller
 
   // Mark the commands whose beats are owed at a core reset
   always @(negedge rst_core_n) begin
-    if (core_released) begin
+    if (core_released && !resets_keep_state) begin
       core_reset_at = $realtime;
       presented_at_core_reset = cmd_valid === 1'b1;
       beat_presented_at_core_reset = wr_valid === 1'b1;
@@ -181,6 +189,7 @@ module ssu_stack_controller
       assert (cmd_valid === 1'b0 && wr_valid === 1'b0 && rsp_ready === 1'b0)
         else report_error($sformatf("stack %0d valid or ready high while its reset is asserted", PORT));
       drive_idle();
+      fields_seen = 1'b0;
       return;
     end
     if (!released) begin
@@ -188,6 +197,9 @@ module ssu_stack_controller
     end
     since_release++;
     check_known();
+    if (command_hold_check) begin
+      check_command_hold();
+    end
 
     // Interface held while the controller has not caught up with the rate
     if (rate !== rate_ack && (cmd_valid === 1'b1 || wr_valid === 1'b1 || rsp_ready === 1'b1)) begin
@@ -271,6 +283,19 @@ module ssu_stack_controller
     if (wr_valid === 1'b1 && $isunknown({wr_strb, wr_last})) begin
       report_error($sformatf("stack %0d write strobes or last unknown while valid", PORT));
     end
+  endfunction
+
+  // Command fields change only with a new command on the pins
+  function automatic void check_command_hold();
+    logic [48:0] fields;
+    fields = {cmd_op, cmd_addr, cmd_tag};
+    if (fields_seen && valid_before !== 1'b1 && cmd_valid !== 1'b1 && fields !== fields_before) begin
+      report_error($sformatf("stack %0d command fields changed from op %0d addr %011h tag %0d to op %0d addr %011h tag %0d while stk%0d_cmd_valid stayed low",
+                             PORT, fields_before[48:47], fields_before[46:5], fields_before[4:0], cmd_op, cmd_addr, cmd_tag, PORT));
+    end
+    fields_seen = 1'b1;
+    valid_before = cmd_valid;
+    fields_before = fields;
   endfunction
 
   function automatic void take_command();
@@ -371,7 +396,7 @@ module ssu_stack_controller
   // Pick a ready command at random and execute it
   function automatic void start_response();
     int tag;
-    if (busy_count == 0) begin
+    if (busy_count == 0 || response_hold[PORT]) begin
       return;
     end
     candidates.delete();
@@ -413,7 +438,7 @@ module ssu_stack_controller
   function automatic void follow_rate();
     int outstanding;
     if ((rate === 1'b0 || rate === 1'b1) && rate != rate_now) begin
-      if (rate != requested_rate[PORT]) begin
+      if (rate != requested_rate[PORT] && !rate_free[PORT]) begin
         report_error($sformatf("stack %0d changed rate to %b with no request", PORT, rate));
       end
       outstanding = busy_count;

@@ -83,7 +83,18 @@ package ssu_tb_pkg;
   bit cmd_stall[STACKS] = '{default: 0};
   bit wr_stall[STACKS] = '{default: 0};
   bit flush_hold[STACKS] = '{default: 0};
+  bit response_hold[STACKS] = '{default: 0};
   int held_flush_group = -1;
+
+  // Ports whose rate may pass through any value while writes to RATE_SEL
+  // settle. The run checks the final rate itself.
+  bit rate_free[STACKS] = '{default: 0};
+
+  // Reset pins pulsed in test mode, which leave the block's state as it was
+  bit resets_keep_state = 1'b0;
+
+  // Command fields must hold at every stack edge while cmd_valid stays low
+  bit command_hold_check = 1'b0;
 
   // Observations that tests wait on
   int requests_sent = 0;
@@ -103,6 +114,7 @@ package ssu_tb_pkg;
       cmd_stall[s] = 1'b0;
       wr_stall[s] = 1'b0;
       flush_hold[s] = 1'b0;
+      response_hold[s] = 1'b0;
     end
   endfunction
 
