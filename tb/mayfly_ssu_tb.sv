@@ -451,6 +451,8 @@ module mayfly_ssu_tb;
       "refusal_last": test_refusal_last();
       "capture": test_capture();
       "random": test_random_mix();
+      "rate_reselect": test_rate_reselect();
+      "rate_core_reset": test_rate_core_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1759,6 +1761,213 @@ module mayfly_ssu_tb;
       wait_moved(4, 20000);
     end
     wait_core(300);
+  endtask
+
+  // Rate writes that follow each other during one change
+
+  // Let every port pass through any rate until the writes settle
+  function automatic void free_rates();
+    for (int s = 0; s < STACKS; s++) begin
+      rate_free[s] = 1'b1;
+    end
+  endfunction
+
+  task automatic write_rate_sel(input logic [7:0] mask);
+    for (int s = 0; s < STACKS; s++) begin
+      requested_rate[s] = mask[s];
+    end
+    $display("%t: RATE_SEL <= %02h", $realtime, mask);
+    write_reg(REG_RATE_SEL, {24'b0, mask});
+  endtask
+
+  // Wait for the writes to settle, then the last one must have won
+  task automatic expect_last_rate(input logic [7:0] mask, input string what);
+    logic [31:0] status;
+    int polls;
+    repeat (30) @(posedge clk_register);
+    polls = 0;
+    do begin
+      read_reg(REG_RATE_STATUS, status);
+      polls++;
+      if (status[15:0] !== {8'h00, mask}) begin
+        repeat (4) @(posedge clk_register);
+      end
+    end while (status[15:0] !== {8'h00, mask} && polls < 40);
+
+    // Stay there a while, so that a late change is seen too
+    repeat (60) @(posedge clk_register);
+    read_reg(REG_RATE_STATUS, status);
+    if (status[15:0] !== {8'h00, mask}) begin
+      report_error($sformatf("%s: RATE_STATUS reads %04h after the writes settled, expected %04h", what, status[15:0], {8'h00, mask}));
+    end
+    if (stk_rate_pins !== mask) begin
+      report_error($sformatf("%s: stk_rate pins are %02h, expected %02h, the last value written", what, stk_rate_pins, mask));
+    end
+    expect_reg(REG_RATE_SEL, 32'hFF, {24'b0, mask}, {what, ": rate select read back"});
+    for (int s = 0; s < STACKS; s++) begin
+      requested_rate[s] = mask[s];
+      rate_free[s] = 1'b0;
+    end
+    $display("%t: %s: ports run at rates %02h, RATE_STATUS %04h", $realtime, what, stk_rate_pins, status[15:0]);
+  endtask
+
+  // From settled rates, write the first masks of a list with a gap of
+  // clk_reg cycles from the end of one write to the next request, and
+  // expect the last
+  task automatic reselect(input logic [7:0] start, input logic [7:0] masks[3], input int count, input int gap,
+                          input string what);
+    set_rates(start);
+    free_rates();
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) begin
+        repeat (gap - 1) @(posedge clk_reg);
+      end
+      write_rate_sel(masks[i]);
+    end
+    expect_last_rate(masks[count - 1], what);
+    set_rates(8'h00);
+  endtask
+
+  task automatic test_rate_reselect();
+    line_addr_t line;
+    logic [31:0] status;
+    int commands;
+    int cycles;
+    pool_random(256);
+
+    // After a stack reset the same value starts the change again
+    set_rates(8'h08);
+    pulse_stack_reset(3, 16);
+    wait_core(200);
+    if (stk_rate_pins[3] !== 1'b0) begin
+      report_error("stack 3 did not return to full rate at its reset");
+    end
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0000, "rate status after the reset of stack 3");
+    expect_reg(REG_RATE_SEL, 32'hFF, 32'h08, "rate select kept over the reset of stack 3");
+    set_rates(8'h08);
+    $display("%t: the same RATE_SEL value moved port 3 back to reduced rate after its reset", $realtime);
+    set_rates(8'h00);
+
+    // Hold the response to a read on stack 2, so that its change waits
+    line = line_in_group(nth_group_of_stack(2, 0));
+    response_hold[2] = 1'b1;
+    commands = commands_accepted[2];
+    script(1'b0, line);
+    cycles = 0;
+    while (commands_accepted[2] == commands && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (commands_accepted[2] == commands) begin
+      report_error($sformatf("stack 2 never took the read of line %011h", line));
+    end
+    free_rates();
+    write_rate_sel(8'h04);
+    repeat (100) @(posedge clk_reg);
+    read_reg(REG_RATE_STATUS, status);
+    $display("%t: RATE_STATUS reads %04h with the read held at stack 2", $realtime, status[15:0]);
+    if (status[15:0] !== 16'h0400) begin
+      report_error($sformatf("RATE_STATUS reads %04h while stack 2 holds a response, expected 0400", status[15:0]));
+    end
+    write_rate_sel(8'h00);
+    wait_core(100);
+    response_hold[2] = 1'b0;
+    $display("%t: response of stack 2 released", $realtime);
+    expect_last_rate(8'h00, "second write while stack 2 held a response");
+    set_rates(8'h00);
+
+    // No traffic, second write one or two cycles after the first ended
+    reselect(8'h00, '{8'h01, 8'h00, 8'h00}, 2, 1, "port 0, second write 1 clk_reg cycle after the first");
+    reselect(8'h00, '{8'h10, 8'h00, 8'h00}, 2, 2, "port 4, second write 2 clk_reg cycles after the first");
+    for (int gap = 1; gap <= 2; gap++) begin
+      reselect(8'h00, '{8'hFF, 8'h00, 8'h00}, 2, gap, $sformatf("every port from full rate, second write %0d clk_reg cycles after the first", gap));
+      reselect(8'hFF, '{8'h00, 8'hFF, 8'h00}, 2, gap, $sformatf("every port from reduced rate, second write %0d clk_reg cycles after the first", gap));
+    end
+
+    // Three writes during one change
+    reselect(8'h00, '{8'h20, 8'h00, 8'h00}, 3, 1, "writes 1, 0, 0 to port 5");
+    reselect(8'h00, '{8'h40, 8'h00, 8'h40}, 3, 1, "writes 1, 0, 1 to port 6");
+    reselect(8'h00, '{8'hFF, 8'h00, 8'h00}, 3, 1, "writes 1, 0, 0 to every port");
+    reselect(8'h00, '{8'hFF, 8'h00, 8'hFF}, 3, 1, "writes 1, 0, 1 to every port");
+
+    // Two writes during a core reset that reverse each other
+    free_rates();
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b0;
+    $display("%t: rst_core_n asserted", $realtime);
+    wait_core(20);
+    write_rate_sel(8'h02);
+    write_rate_sel(8'h00);
+    wait_core(20);
+    #(0.3 * core_period);
+    rst_core_n = 1'b1;
+    wait_fabric_open("rst_core_n");
+    expect_last_rate(8'h00, "two writes during a core reset");
+    set_rates(8'h00);
+
+    // Traffic at the final rates
+    traffic_on = 1'b1;
+    wait_core(1500);
+  endtask
+
+  // Rate writes while the core domain is held in reset
+  task automatic test_rate_core_reset();
+    logic [31:0] data;
+    int cycles;
+    bit acknowledged;
+    pool_random(256);
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b0;
+    $display("%t: rst_core_n asserted, rst_reg_n high and clk_reg running", $realtime);
+    wait_core(20);
+    write_rate_sel(8'h01);
+
+    // Hold the second write's request until it is acknowledged, and free the
+    // core after 400 cycles if it never is
+    for (int s = 0; s < STACKS; s++) begin
+      requested_rate[s] = s < 2;
+    end
+    $display("%t: RATE_SEL <= 03, request held until acknowledged", $realtime);
+    acknowledged = 1'b0;
+    fork
+      begin
+        u_registers.access_counted(1'b1, REG_RATE_SEL, 32'h03, 2000, data, cycles);
+        acknowledged = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 400 && !acknowledged; i++) begin
+          @(posedge clk_reg);
+        end
+        if (!acknowledged) begin
+          $display("%t: RATE_SEL write still waits 400 clk_reg cycles later, releasing rst_core_n", $realtime);
+          rst_core_n = 1'b1;
+        end
+      end
+    join
+    if (cycles > 16) begin
+      report_error($sformatf("RATE_SEL write during rst_core_n acknowledged after %0d clk_reg cycles, expected within 16", cycles));
+    end else begin
+      $display("%t: RATE_SEL write during rst_core_n acknowledged after %0d clk_reg cycles", $realtime, cycles);
+    end
+
+    // Further accesses, then release the core
+    if (rst_core_n === 1'b0) begin
+      expect_reg(REG_RATE_SEL, 32'hFF, 32'h03, "rate select during rst_core_n");
+      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during rst_core_n");
+      read_reg(REG_RATE_STATUS, data);
+      $display("%t: RATE_STATUS reads %04h during rst_core_n", $realtime, data[15:0]);
+      @(posedge clk_core);
+      #(0.3 * core_period);
+      rst_core_n = 1'b1;
+    end
+    wait_fabric_open("rst_core_n");
+    expect_last_rate(8'h03, "writes during rst_core_n");
+
+    // Traffic at the final rates
+    traffic_on = 1'b1;
+    wait_core(1500);
   endtask
 
 endmodule
