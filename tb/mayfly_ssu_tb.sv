@@ -453,6 +453,7 @@ module mayfly_ssu_tb;
       "random": test_random_mix();
       "rate_reselect": test_rate_reselect();
       "rate_core_reset": test_rate_core_reset();
+      "test_mode_resets": test_test_mode_resets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1968,6 +1969,136 @@ module mayfly_ssu_tb;
     // Traffic at the final rates
     traffic_on = 1'b1;
     wait_core(1500);
+  endtask
+
+  // A port's rate must not move in test mode
+  bit watch_test_rates = 1'b0;
+
+  task automatic watch_rates_in_test_mode(input logic [7:0] mask);
+    watch_test_rates = 1'b1;
+    while (watch_test_rates) begin
+      @(posedge clk_scan);
+      if (stk_rate_pins !== mask) begin
+        report_error($sformatf("stk_rate pins changed from %02h to %02h in test mode", mask, stk_rate_pins));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(input int limit_cycles, input string what, output bit answered);
+    int cycles;
+    cycles = 0;
+    while ((scripted.size() > 0 || !u_fabric.idle() || reference.outstanding_count() > 0) && cycles < limit_cycles) begin
+      @(posedge clk_fabric);
+      cycles++;
+    end
+    if (reference.outstanding_count() > 0) begin
+      report_error($sformatf("%s: %0d requests not answered after %0d cycles", what, reference.outstanding_count(), cycles));
+    end
+    answered = reference.outstanding_count() == 0;
+  endtask
+
+  function automatic void script_full(input bit write, input line_addr_t addr);
+    scripted_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = test_random.line();
+    request.enables = '1;
+    scripted.push_back(request);
+  endfunction
+
+  // Pulse rst_core_n, or rst_stk_n_N for a port, for four clk_scan cycles
+  task automatic pulse_in_test_mode(input int port);
+    string name;
+    name = port < 0 ? "rst_core_n" : $sformatf("rst_stk_n_%0d", port);
+    @(posedge clk_scan);
+    #(2.0 * core_period);
+    if (port < 0) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_stk_n[port] = 1'b0;
+    end
+    $display("%t: %s low in test mode", $realtime, name);
+    repeat (4) @(posedge clk_scan);
+    #(2.0 * core_period);
+    if (port < 0) begin
+      rst_core_n = 1'b1;
+    end else begin
+      rst_stk_n[port] = 1'b1;
+    end
+    $display("%t: %s high again", $realtime, name);
+  endtask
+
+  // Reset pins that fall in capture
+  task automatic test_test_mode_resets();
+    line_addr_t line;
+    int commands;
+    int cycles;
+    bit answered;
+    set_rates(8'h40);
+    enter_test_mode();
+    resets_keep_state = 1'b1;
+    fork
+      watch_rates_in_test_mode(8'h40);
+    join_none
+
+    // A write on stack 5 with its beats held over a core reset pulse
+    wr_stall[5] = 1'b1;
+    commands = commands_accepted[5];
+    line = line_in_group(nth_group_of_stack(5, 0));
+    script_full(1'b1, line);
+    cycles = 0;
+    while (commands_accepted[5] == commands && cycles < 200) begin
+      @(posedge clk_scan);
+      cycles++;
+    end
+    if (commands_accepted[5] == commands) begin
+      report_error("stack 5 never took the write command in test mode");
+    end
+    wait_fabric(4);
+    pulse_in_test_mode(-1);
+    wait_fabric(4);
+    wr_stall[5] = 1'b0;
+    wait_answered(300, "write on stack 5 after a core reset pulse", answered);
+    script(1'b0, line);
+    wait_answered(300, "read back on stack 5", answered);
+    if (answered) begin
+      $display("%t: write to line %011h on stack 5 answered and read back", $realtime, line);
+    end
+
+    // A read and a write held at stack 6's command port over a pulse of its reset
+    cmd_stall[6] = 1'b1;
+    script_full(1'b0, line_in_group(nth_group_of_stack(6, 0)));
+    script_full(1'b1, line_in_group(nth_group_of_stack(6, 1)));
+    wait_script_sent(200);
+    wait_fabric(30);
+    if (stk_cmd_valid_pins[6] !== 1'b1) begin
+      report_error("stack 6 shows no command before its reset pulse");
+    end
+    pulse_in_test_mode(6);
+    wait_fabric(4);
+    cmd_stall[6] = 1'b0;
+    wait_answered(300, "read and write on stack 6 after its reset pulse", answered);
+    if (answered) begin
+      $display("%t: read and write on stack 6 answered after its reset pulse", $realtime);
+    end
+
+    // A pulse with stack 6 idle at reduced rate
+    pulse_in_test_mode(6);
+    wait_fabric(20);
+    if (stk_rate_pins[6] !== 1'b1) begin
+      report_error($sformatf("stk6_rate is %b after a reset pulse in test mode, expected 1, the rate when test_mode rose", stk_rate_pins[6]));
+    end
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0040, "rate status after reset pulses in test mode");
+    watch_test_rates = 1'b0;
+    resets_keep_state = 1'b0;
+
+    // Traffic in capture, then leave test mode with requests in flight
+    pool_random(256);
+    traffic_on = 1'b1;
+    wait_fabric(300);
+    leave_test_mode();
+    wait_core(300);
   endtask
 
 endmodule
