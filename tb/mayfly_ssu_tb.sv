@@ -454,6 +454,7 @@ module mayfly_ssu_tb;
       "rate_reselect": test_rate_reselect();
       "rate_core_reset": test_rate_core_reset();
       "test_mode_resets": test_test_mode_resets();
+      "command_hold": test_command_hold();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2099,6 +2100,27 @@ module mayfly_ssu_tb;
     wait_fabric(300);
     leave_test_mode();
     wait_core(300);
+  endtask
+
+  // Lone requests into empty command FIFOs, with the command fields checked
+  // at every stack edge
+  task automatic test_command_hold();
+    set_rates(8'hAA);
+    command_hold_check = 1'b1;
+    $display("%t: command fields checked at every stack edge while cmd_valid is low", $realtime);
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < STACKS; s++) begin
+        script(round % 2 == 1, line_in_group(nth_group_of_stack(s, round)));
+        wait_script_sent();
+        wait_core(60);
+      end
+    end
+    $display("%t: %0d lone requests sent", $realtime, 4 * STACKS);
+
+    // Traffic on every port
+    pool_random(512);
+    traffic_on = 1'b1;
+    wait_core(2000);
   endtask
 
 endmodule
