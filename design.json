@@ -205,7 +205,11 @@
       "+test=registers",
       "+test=refusal",
       "+test=random +seed=1",
-      "+test=capture"
+      "+test=capture",
+      "+test=rate_reselect",
+      "+test=rate_core_reset",
+      "+test=test_mode_resets",
+      "+test=command_hold"
     ]
   },
   "spec": "doc/interface.rst",

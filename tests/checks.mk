@@ -82,6 +82,17 @@ xprop:
 # order whether or not that stack is retired (top mutant 7).
 BENCH_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 
+# One run of the bench alone in the simulator, for example
+# make bench-case BENCH_CASE=rate_reselect BENCH_ARGS=+seed=2
+BENCH_CASE ?= workload
+BENCH_ARGS ?=
+
+.PHONY: bench-case
+bench-case:
+	@mkdir -p $(CHECKS)/bench-$(BENCH_CASE)
+	@printf '%s\n' $(DESIGN_SOURCES) sim/kit_cells.sv $(BENCH_SOURCES) > $(CHECKS)/bench-$(BENCH_CASE)/files.f
+	$(call run_check,bench-$(BENCH_CASE),mayfly_ssu_tb,$(CHECKS)/bench-$(BENCH_CASE)/files.f,+test=$(BENCH_CASE) $(BENCH_ARGS) +period_ns=1.0,BENCH PASS)
+
 .PHONY: retire-six
 retire-six:
 	@mkdir -p $(CHECKS)/retire-six
