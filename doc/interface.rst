@@ -408,8 +408,12 @@ effects.
    sends each owed beat with zero strobes, so that the controller sees every
    write completed. A command or write beat already on the stack pins when the
    reset arrives stays there, unchanged, until the controller takes it, as the
-   valid/ready rule requires. Every later beat of the writes accepted before
-   the reset carries zero strobes. It drops responses to tags issued before the reset.
+   valid/ready rule requires. The stack side sees the reset through a
+   synchronizer on its own clock, up to three stack clock edges after
+   ``rst_core_n`` falls. A beat that it takes from the write-data FIFO before
+   then carries the write's data and strobes, and every later beat of the
+   writes accepted before the reset carries zero strobes. It drops responses
+   to tags issued before the reset.
    Dispatch's credit counts restart at zero, and each partition grants its
    credits only when no tag issued before the reset is outstanding and no
    write beat is owed, so no tag is reused while it is still at the

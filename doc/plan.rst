@@ -209,79 +209,62 @@ Clock gates
 Release 1.2's sign-off power (run power-hold-1, block 185.5 mW) puts 92.2 mW
 in the registers and 39.2 mW in the clock network, and no data register sat
 behind a clock gate: every wide register reloaded its own value through a
-feedback multiplexer on every edge. From revision 2's layout on, the wide
-registers that load at a low rate take their clock through
-``ssu_clock_gate``, one gate per register group, whose enable is the group's
-existing load enable, so that the flops lose their feedback multiplexers and
-stop toggling their clock pins while they hold. A port takes one request
-every 16 ns on average, so each group below loads on a few percent of the
-core edges at the sign-off's workload.
+feedback multiplexer on every edge. From release 1.4 on, synthesis puts an
+integrated clock gate (ICGx1) in front of every set of 16 or more flops that
+share one load enable, so that those flops lose their feedback multiplexers
+and stop toggling their clock pins while they hold. A gate's enable is its
+set's own load enable, so a flop that loads on another edge is never in the
+set: a slot's header and first beat load on the first beat, its second beat
+on the second, and each has its own gate. A synchronous reset is part of
+the enable, so a gated flop with a reset is clocked while its domain is in
+reset. Sets of fewer than 16 flops, and flops whose enable is late or
+untimed, keep their multiplexers.
 
-A group holds only flops that had exactly the same load enable, so that a
-flop that loads on another edge keeps its value: a slot's header and first
-beat load on the first beat, its second beat on the second. The groups,
-each gated on its own load enable:
+The gates are not placed by hand, and none is chosen by the workload's
+duty: a stage that loads on most edges, such as the dispatch stage at the
+sign-off's workload, is gated like any other, and its enable path loses
+one gate stage of its cycle. Synthesis counts the gates (its SEQ-011 line):
 
-- each word of the command, write-data and read-data FIFOs, enabled by a
-  push to that word, on the FIFO's write side (the core tree for the
-  command and write-data FIFOs, the stack tree for read data)
-- each slot of the partition's input buffer (both beats and the header)
-  and its input register, enabled by the load of that slot or register
-- each entry of the tracker (fabric ID, set group and operation), enabled
-  by the allocation of that entry
-- the egress's beat, second-half, fetch and output data registers, each
-  enabled by its load
-- at the top, those of the ingress's request entries, the dispatch
-  stages' data and address, the hold check's slot beats, the hold buffer's
-  replay header, and the response merge stages' main and skid beats and
-  output entries whose enable is high on under half of the edges at the
-  sign-off's workload. The fabric brings one request every 2 ns, so a
-  stage that every request passes loads on nearly every edge, where a gate
-  saves little and takes a leaf stage from its enable path; such a stage
-  keeps its multiplexers.
+================ ======= ================== =================
+Level            Gates   Gated flops        All flops
+================ ======= ================== =================
+``ssu_port``     440     6,639              8,152
+``mayfly_ssu``   359     5,708              7,600
+================ ======= ================== =================
 
-Registers that load nearly every edge, counters, state machines, valids,
-flags and synchronizers stay as they are. The stack pin registers (command,
-write data and response data at the stack pins) stay ungated, because their
-insertion from the stack clock pin is budgeted (Port budgets) and a gate
-would add a stage to it.
-
-A gated group that holds a flop with a synchronous reset must see that
-reset: its enable is ORed with the domain's synchronized reset, so that the
-gate opens during the reset, or that flop stays out of the group. Only
-control state is reset (Resets), so most groups hold none.
+The equivalence proof of the synthesized partition takes a library clock
+gate as the enable that it stands for.
 
 Every gate takes ``scan_en`` on its test enable, so shift clocks every flop,
-and in capture the gates work as in functional use. The timer passes no
-clock edge through an integrated clock gate whose enable is held at 1
-(Modes), and ``scan_shift`` holds ``scan_en`` at 1, so sign-off times the
-gated flops but a timer session of the project's own would not: every own
-session in ``scan_shift`` (flat timing, the scan windows and the top's scan
-balance) puts the shift case on the scan flops' scan-enable pins rather
-than on the gates' test enables, and fails on any unclocked register or
-unconstrained endpoint.
+and in capture the gates work as in functional use. Synthesis leaves the
+test enable tied low, and the layout ties it to ``scan_en`` where it swaps
+the flops for scan flops. The timer passes no clock edge through an
+integrated clock gate whose enable is held at 1 (Modes), and
+``scan_shift`` holds ``scan_en`` at 1, so sign-off times the gated flops but
+a timer session of the project's own would not: every own session in
+``scan_shift`` (flat timing, the scan windows and the top's scan balance)
+puts the shift case on the scan flops' scan-enable pins rather than on the
+gates' test enables, and fails on any unclocked register or unconstrained
+endpoint.
 
 Where the gates sit in the trees. A gate drives its flops directly, as a
 leaf buffer does, so that a gated flop has as many stages from the root as
-an ungated one and the insertion does not grow: the gate stands at the
-leaf stage, behind the same trunk as the ungated leaf buffers. A gate
-whose group spans more than one leaf cluster (a 288-bit FIFO word is about
-nine clusters) is copied, one copy for each cluster, all on the same enable
-and test enable, so that no gated net needs a tree of its own below the
-gate; each copy is then sized by its load from ICGx1 to ICGx5, which
-leave the list of cells that the layout may not use for the gates alone.
-Every gated net is given to the clock tree stage with the tree's root
-nets, so that the tree builder balances the gated branches against the
-rest. The gates' enables arrive one gate delay earlier than the flops'
-clock, so each enable path loses about one leaf stage (some 30 ps at SS) of
-its cycle; the clock gating checks are timed in every mode at SS and FF.
+an ungated one and the insertion does not grow. The trees are built from
+their roots with the gates among the leaves, and the tree builder copies a
+gate whose flops span more than one leaf cluster and sizes each copy by its
+load from ICGx1 to ICGx5, which leave the list of cells that the layout may
+not use for the tree stage alone. No gated net is given to the tree
+builder as a tree of its own: such a net gets a tree that the builder does
+not balance against the rest, and on the first gated partition the 440
+gated nets put 150 ps of skew on the stack tree against 80. The gates'
+enables arrive one gate delay earlier than the flops' clock, so each enable
+path loses about one leaf stage (some 30 ps at SS) of its cycle; the clock
+gating checks are timed in every mode at SS and FF.
 
 The clock targets hold with the gates: stack domain skew 80 ps or less in
 both rates, stack pin to flop insertion 350 ps or less with the mux,
 ``clk_core`` skew 100 ps or less across both levels and ``clk_core``
-insertion 600 ps or less. A gate with a buffer level below it would add
-about 70 ps (292 + 70 = 362 ps of stack insertion against 350), which the
-copies at the leaf stage avoid.
+insertion 600 ps or less.
 
 Resets
 ------
