@@ -309,9 +309,12 @@ module ssu_port_tb;
         miss($sformatf("flush ID %03h of group %03h aborted with no stack reset", id, req_group[id]));
       end
 
-      // The pulse is registered, so a reset that falls just behind an abort
-      // can meet it. Flag a pulse only with the reset low at both edges.
-      if (stack_reset_at[now] && stack_reset_at[now - 1]) begin
+      // The core side sees a stack reset through a two-flop synchronizer
+      // and the pulse is registered, so an abort can leave up to four core
+      // edges after the reset falls. Flag a pulse only with the reset low
+      // at all five edges.
+      if (stack_reset_at[now] && stack_reset_at[now - 1] && stack_reset_at[now - 2]
+          && stack_reset_at[now - 3] && stack_reset_at[now - 4]) begin
         miss($sformatf("flush_abort for group %03h while the stack side is in reset", req_group[id]));
       end
     end else begin
