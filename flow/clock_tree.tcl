@@ -33,6 +33,90 @@ clock_tree_synthesis -clk_nets $clock_tree_nets -clone_clock_gates \
 set_dont_use $gate_cells
 set_propagated_clock [all_clocks]
 
+# Split each clock gate whose flops see a slow edge, because the builder
+# drives a gate's flops bare however far apart they lie: a gate's input slot
+# word can spread over 80 um. The copy takes the half of the flops on one
+# side of the middle along the wider span, and both stand among their flops.
+# Gates that drive other clock cells, such as the rate mux, stay whole.
+if {[info exists clock_gate_slew_limit]} {
+  set block [ord::get_db_block]
+  set split_count 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set slow_gates {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set flops_only 1
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && ![[[$iterm getInst] getMaster] isSequential]} {
+          set flops_only 0
+        }
+      }
+      if {!$flops_only} {
+        continue
+      }
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm GCLK] getNet] getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $clock_gate_slew_limit} {
+        lappend slow_gates $inst
+      }
+    }
+    if {[llength $slow_gates] == 0} {
+      break
+    }
+    foreach gate $slow_gates {
+      set net [[$gate findITerm GCLK] getNet]
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $gate} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list $iterm $x $y]
+        }
+      }
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis 1
+      if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+        set axis 2
+      }
+      set sinks [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sinks] / 2}]
+      set name [$gate getName]_split$round
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block ${name}_gclk]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] cell [list $copy $gate] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+          incr sum_x [lindex $sink 1]
+          incr sum_y [lindex $sink 2]
+        }
+        $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $cell setPlacementStatus PLACED
+      }
+      foreach sink [lrange $sinks 0 [expr {$half - 1}]] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr split_count
+    }
+    detailed_placement
+  }
+  puts "Clock gates split for slew: $split_count"
+}
+
 # Buffer each stack source pin, which else drives its synchronizer flops bare
 foreach name $clock_source_nets {
   insert_buffer -buffer_cell $clock_source_buffer -net [get_nets $name] \
