@@ -143,19 +143,19 @@ document and the job's targets.
 ===== ============================================================ ======== ============================================================ ==============================================
 ID    Failing case                                                 Severity Fix                                                          Test or run
 ===== ============================================================ ======== ============================================================ ==============================================
-R4-1  An ICGx1 driving a 288-flop FIFO word breaks the 60 ps clock serious  Gates stand at the leaf stage, copied once a leaf cluster    make stack-skew and make clk-core-skew on the
-      slew limit, and the clock tree stage builds trees only on             and sized by load from ICGx1 to ICGx5, and every gated net   routed layout; sign-off clock slew
-      the nets it is given, so gated nets get no tree or an                 is given to the clock tree stage with the root nets, which
-      unbalanced one. A gate and a buffer level add about 70 ps:            balances them against the rest.
-      stack insertion 292 + 70 = 362 ps against 350.
+R4-1  An ICGx1 driving a 288-flop FIFO word breaks the 60 ps clock serious  Synthesis gates sets of 16 or more flops, and each gate      make clock-tree-port, make stack-skew and make
+      slew limit, and the clock tree stage builds trees only on             stands at the leaf stage, sized by load from ICGx1 to ICGx5. clk-core-skew on the routed layouts; sign-off
+      the nets it is given, so gated nets get no tree or an                 No gated net is given to the tree builder, which left 150 ps clock slew
+      unbalanced one. A gate and a buffer level add about 70 ps:            of stack skew when it was. A gate whose flops see over 55 ps
+      stack insertion 292 + 70 = 362 ps against 350.                        at SS on placement estimates is split in two by location.
 R4-2  scan_shift.sdc holds scan_en at 1 and the timer passes no    serious  Every own timer session in shift puts the case on the scan   a failing run of each own timer check on a
       clock edge through a gate whose enable is held at 1, so               flops' scan-enable pins, leaves the gates' test enables      constraint that leaves gated flops unclocked
       about 6,200 of each copy's 8,164 registers would be                   free, and fails on any unclocked register or unconstrained
       unclocked in the flat check, make scan-windows and the scan           endpoint.
       balance, which report only worst slack.
-R4-3  ssu_port_stack.data_last_q (stkN_wr_last) resets             serious  A gated group that holds a synchronously reset flop opens    make xprop, sampling every stack, fabric and
-      synchronously and loads on data_load, which stays 0 during            during that domain's reset, or the flop stays out of the     register output after each domain's reset
-      rst_stk_n, so a gate on data_load never opens in reset: from          group.                                                       alone from an unknown start
+R4-3  ssu_port_stack.data_last_q (stkN_wr_last) resets             serious  Synthesis puts a flop's synchronous reset into its gate's    make xprop, sampling every stack, fabric and
+      synchronously and loads on data_load, which stays 0 during            enable, so the gate opens during that domain's reset.        register output after each domain's reset
+      rst_stk_n, so a gate on data_load never opens in reset: from                                                                       alone from an unknown start
       an unknown start the output stays X, and after a stack reset
       alone it keeps the last beat's 1.
 R4-4  Taking revision 2 into the sources makes patch --forward     serious  One commit applies the patch and takes the ECO stage, its    make ci from a clean clone before that commit
@@ -167,9 +167,9 @@ R4-5  Cutting the partition's scan hold margin to zero fails flat: serious  The 
       +12.3 ps, and flat timing reads hold inside a partition 4 to
       6 ps worse, so ends repaired to the sign-off's uncertainty
       alone land near -2 to -6 ps at FF.
-R4-6  An input buffer slot or ingress entry gated as one group on  serious  A gated group holds only flops that had exactly the same     locked bench with both beats differing;
-      one enable takes the second beat into the header and beat 0           load enable; header and beat 0 load on the first beat, beat  equivalence of the gated netlist with the RTL
-      flops, which lost their feedback multiplexers: wrong                  1 on the second.
+R4-6  An input buffer slot or ingress entry gated as one group on  serious  Synthesis gates a set only of flops that have exactly the    bench with both beats differing; equivalence
+      one enable takes the second beat into the header and beat 0           same load enable; header and beat 0 load on the first beat,  of the gated netlist with the RTL (make equiv-
+      flops, which lost their feedback multiplexers: wrong                  beat 1 on the second.                                        port-synth, sign-off rtl and equiv)
       address, ID and bytes.
 R4-7  Deriving the partition's outline again from the smaller      serious  The partition keeps its frozen outline (57.456 x 143.100 um) make check-floorplan-port; sign-off goal
       netlist shrinks it, lands near 62.5% again after placement            and the top its locked box; the floorplan check bounds the   die_area_um2
@@ -178,10 +178,10 @@ R4-8  Moving the stack input registers to the earliest leaves that serious  The 
       80 ps of skew allows spends the whole skew target, and after          inputs are padded with the library's hold buffers.           sign-off hold at FF
       routing one rate reads over 80 ps, while the paths from
       those registers lose the same skew at FF.
-R4-9  At the sign-off workload (one request every 2 ns at the      moderate At the top only groups whose enable is high on under half    power from the sign-off workload with the
-      fabric) the dispatch stage loads on nearly every edge and             the workload's edges are gated; the rest keep their          gates' enable duty; sign-off clock gating
-      the ingress, hold check and merge entries on half or more,            multiplexers, and the top's power comes mainly from its      slack in func_full at SS
-      so gates there save little power and take about 30 ps from            repair and hold buffers.
+R4-9  At the sign-off workload (one request every 2 ns at the      moderate Not done as planned: synthesis gates every set of 16 or more power from the sign-off workload with the
+      fabric) the dispatch stage loads on nearly every edge and             flops whose enable is timed, whatever its duty, so the       gates' enable duty; sign-off clock gating
+      the ingress, hold check and merge entries on half or more,            dispatch stage is gated too, and its enable paths lose one   slack in func_full at SS
+      so gates there save little power and take about 30 ps from            gate stage.
       enables on the dispatch path.
 R4-10 Removing hold and repair buffers and feedback multiplexers   minor    The share is counted on the routed layouts after the last    SLVT count on release 1.4's routed layouts
       shrinks the instance count under the SLVT share, so a level           threshold swap; release 1.2 stood at 0.48% and 0.60% (power-
