@@ -12,7 +12,11 @@ check_endpoints $build/logs/detail_place_setup.log
 # Place the scan connections, then buffer long and heavy nets, scan_en among them
 global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 
 # Repair setup on the placement, then legalize
 repair_timing -setup

@@ -244,11 +244,6 @@ proc pin_net {iterm name} {
 # list of cells that the layout may not use bars them elsewhere
 set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
-# Longest wire that repair leaves without a buffer, in um. On M4 and M5
-# (about 20 ohm and 0.18 fF a um) a wire's own slew reaches half of the
-# 320 ps limit at about 200 um.
-set max_wire_length 200
-
 # Repair hold with the library's hold buffers, which the list of cells that
 # the layout may not use bars everywhere else
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

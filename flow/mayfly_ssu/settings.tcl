@@ -244,6 +244,12 @@ set repair_buffer_limit 6000
 # the netlist alone, and the repair after it works on legal places.
 set global_place_options {-keep_resize_below_overflow 0}
 set place_density 0.55
+# No bound on wire length in the repair after placement. Bounded at 200 um,
+# it buffered every bus along the strip, and the buffers' pins crowded the
+# strip above the middle partitions: global routing then left 11 gcell
+# edges over their tracks (22,823 tracks over 115%), and none without the
+# bound (8,820 tracks over 115%).
+set max_wire_length 0
 
 # Routing
 # The buses run along the strip and the band of the partitions next to it,

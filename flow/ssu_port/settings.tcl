@@ -60,6 +60,10 @@ set scan_chains {
 # Placement leaves the netlist alone, so that repair works on legal places
 set global_place_options {-keep_resize_below_overflow 0}
 set place_density 0.68
+# Longest wire that repair leaves without a buffer, in um. On M4 and M5
+# (about 20 ohm and 0.18 fF a um) a wire's own slew reaches half of the
+# 320 ps limit at about 200 um.
+set max_wire_length 200
 
 # Ports, every one buffered
 set port_buffer_cell BUFx2_ASAP7_75t_L
