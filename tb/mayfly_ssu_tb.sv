@@ -401,17 +401,20 @@ module mayfly_ssu_tb;
   );
 
   string test_name;
+  string case_names[$];
   ssu_random test_random;
   real watchdog_ns = 0.0;
+  realtime case_start = 0.0;
   int walk_expected = 0;
   bit stall_loop_on = 1'b0;
+  bit watch_test_rates = 1'b0;
+  int unsigned errors_at_start = 0;
 
-  // Watchdog
+  // Watchdog, restarted with every case
   initial begin
-    watchdog_ns = 150000.0;
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_ns * clock_scale()) begin
+      if ($realtime - case_start > watchdog_ns * clock_scale()) begin
         $display("ERROR at %t: watchdog expired in test %s", $realtime, test_name);
         $display("BENCH FAIL: watchdog");
         $finish;
@@ -419,24 +422,59 @@ module mayfly_ssu_tb;
     end
   end
 
+  // Split a comma-separated list of case names
+  function automatic void parse_cases(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        case_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string list;
     $timeformat(-9, 3, " ns", 0);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
     end
+    parse_cases(list);
     core_period = clock_scale();
-    far_memory = new();
-    reference = new();
-    reference.reset_margin = 20.0 * core_period;
-    reference.trace = $test$plusargs("trace");
-    test_random = new(seed, 3);
-    controller_defaults();
-    fabric_defaults();
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
-    power_on_reset();
-    case (test_name)
+
+    // Run the cases in order, each from a power-on reset. Stop what a case
+    // left running in the background, such as its credit stalls, only after
+    // its drain, because the drain lets them end their last stall.
+    foreach (case_names[i]) begin
+      if (i > 0) begin
+        restart_bench();
+      end
+      start_case(case_names[i]);
+      fork
+        begin
+          run_case(case_names[i]);
+          finish_case();
+        end
+      join
+      disable fork;
+    end
+
+    if (case_names.size() > 1) begin
+      $display("%0d cases in this run, simulated %0.2f us", case_names.size(), $realtime / 1000.0);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+  task automatic run_case(input string name);
+    case (name)
       "workload": test_workload();
       "retire": test_retire();
       "retire_six": test_retire_six();
@@ -455,10 +493,55 @@ module mayfly_ssu_tb;
       "rate_core_reset": test_rate_core_reset();
       "test_mode_resets": test_test_mode_resets();
       "command_hold": test_command_hold();
-      default: report_error($sformatf("unknown test %s", test_name));
+      default: report_error($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
+
+  // Fresh models, settings and random streams, then the power-on reset
+  task automatic start_case(input string name);
+    test_name = name;
+    case_start = $realtime;
+    errors_at_start = error_count;
+    watchdog_ns = 150000.0;
+    far_memory = new();
+    reference = new();
+    reference.reset_margin = 20.0 * core_period;
+    reference.trace = $test$plusargs("trace");
+    test_random = new(seed, 3);
+    walk_expected = 0;
+    stall_loop_on = 1'b0;
+    watch_test_rates = 1'b0;
+    bench_defaults();
+    fabric_defaults();
+    $display("test %s, seed %0d, clk_core period %0.3f ns", name, seed, core_period);
+    power_on_reset();
+  endtask
+
+  // Bring the bench back to its state at time zero for the next case
+  task automatic restart_bench();
+    real common;
+    if (test_mode) begin
+      leave_test_mode();
+    end
+
+    // Assert every reset while the models of the last case still watch the
+    // pins, so that they check the reset and drop what they hold, as at any
+    // reset. Restarted with the pins high, they would see a port still at
+    // reduced rate, or a flush that the walk still sends, as an error.
+    @(posedge clk_core);
+    #(0.3 * core_period);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_stk_n = 8'h00;
+    $display("%t: every reset asserted to restart the bench for the next case", $realtime);
+
+    // Restart at a multiple of 10 clk_core periods, the common period of
+    // every clock but the reduced stack clocks, so that the power-on reset
+    // and its first register access fall where they fall in a run of their own
+    common = 10.0 * core_period;
+    #(common * $ceil(($realtime + core_period) / common) - $realtime);
+    -> bench_restart;
+  endtask
 
   // Common steps
 
@@ -708,7 +791,7 @@ module mayfly_ssu_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic finish_case();
     drain(30000);
     if (reference.walking) begin
       $display("note: the walk of stack %0d was still running at the end", reference.walk_stack);
@@ -719,13 +802,12 @@ module mayfly_ssu_tb;
     $display("requests %0d, answered %0d, error responses %0d, dropped by core reset %0d, reads checked %0d, flushes %0d of %0d answered",
              reference.accepted, reference.completed_ok, reference.completed_err, reference.dropped_count, reference.reads_checked,
              reference.flushes_done, reference.flushes_sent);
-    $display("simulated %0.2f us", $realtime / 1000.0);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
+    $display("simulated %0.2f us in test %s", ($realtime - case_start) / 1000.0, test_name);
+    if (error_count == errors_at_start) begin
+      $display("test %s passed", test_name);
     end else begin
-      $display("BENCH FAIL: %0d errors", error_count);
+      $display("test %s failed with %0d errors", test_name, error_count - errors_at_start);
     end
-    $finish;
   endtask
 
   // Address pools
@@ -1973,8 +2055,6 @@ module mayfly_ssu_tb;
   endtask
 
   // A port's rate must not move in test mode
-  bit watch_test_rates = 1'b0;
-
   task automatic watch_rates_in_test_mode(input logic [7:0] mask);
     watch_test_rates = 1'b1;
     while (watch_test_rates) begin

@@ -104,6 +104,20 @@ module ssu_fabric_driver
     end
   end
 
+  // Start afresh for the next case of a run
+  always @(bench_restart) begin
+    req_valid = 1'b0;
+    req_last = 1'b0;
+    state = IDLE;
+    current_id = '0;
+    next_id = '0;
+    serial = 0;
+    transferred = 1'b0;
+    accepted = 0;
+    first_beats = 0;
+    random = new(seed, 1);
+  end
+
   function automatic bit idle();
     return state == IDLE && !req_valid;
   endfunction

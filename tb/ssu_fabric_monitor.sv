@@ -48,6 +48,16 @@ module ssu_fabric_monitor
     released = 1'b1;
   end
 
+  // Start afresh for the next case of a run, with a high reset pin counted
+  // as released
+  always @(bench_restart) begin
+    released = rst_n === 1'b1;
+    in_read = 1'b0;
+    waiting = 1'b0;
+    beats = 0;
+    random = new(seed, 2);
+  end
+
   initial begin
     rsp_ready = 1'b0;
     while (reference == null) begin

@@ -32,6 +32,17 @@ module ssu_register_driver
     released = 1'b1;
   end
 
+  // Start afresh for the next case of a run, with a high reset pin counted
+  // as released
+  always @(bench_restart) begin
+    released = rst_n === 1'b1;
+    ack_before = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
   // Acknowledge is low in reset and rises only on a request
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin

@@ -113,6 +113,49 @@ module ssu_stack_controller
     ack_countdown = 0;
   endfunction
 
+  // Start afresh for the next case of a run. Pins that are high count as
+  // released, as their rise at time zero makes them in a run of their own.
+  always @(bench_restart) begin
+    for (int t = 0; t < TAGS; t++) begin
+      busy[t] = 1'b0;
+      op[t] = '0;
+      addr[t] = '0;
+      order[t] = 0;
+      due[t] = 0;
+      beats[t] = 0;
+      data[t] = '0;
+      strobes[t] = '0;
+      before_core_reset[t] = 1'b0;
+    end
+    owed.delete();
+    busy_count = 0;
+    responding = 1'b0;
+    response_tag = 0;
+    response_beat = 0;
+    response_length = 0;
+    rate_now = 1'b0;
+    rate_ack = 1'b0;
+    ack_next = 1'b0;
+    ack_countdown = 0;
+    cycle = 0;
+    command_count = 0;
+    since_release = 0;
+    released = rst_n === 1'b1;
+    core_released = rst_core_n === 1'b1;
+    first_command_pending = 1'b0;
+    core_reset_at = 0.0;
+    presented_at_core_reset = 1'b0;
+    beat_presented_at_core_reset = 1'b0;
+    fields_seen = 1'b0;
+    valid_before = 1'b0;
+    fields_before = '0;
+    cmd_waiting = 1'b0;
+    wr_waiting = 1'b0;
+    drive_idle();
+    random = new(seed, 10 + PORT);
+    lines = new();
+  end
+
   initial begin
     drive_idle();
     rsp_tag = '0;

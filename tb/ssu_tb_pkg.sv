@@ -103,6 +103,9 @@ package ssu_tb_pkg;
   int commands_accepted[STACKS] = '{default: 0};
   bit requested_rate[STACKS] = '{default: 0};
 
+  // Raised between the cases of one run, for every model to start afresh
+  event bench_restart;
+
   function automatic void controller_defaults();
     for (int s = 0; s < STACKS; s++) begin
       cmd_ready_percent[s] = 85;
@@ -116,6 +119,24 @@ package ssu_tb_pkg;
       flush_hold[s] = 1'b0;
       response_hold[s] = 1'b0;
     end
+  endfunction
+
+  // Set every option and observation back to its value at time zero
+  function automatic void bench_defaults();
+    traffic_on = 1'b0;
+    scripted.delete();
+    held_flush_group = -1;
+    resets_keep_state = 1'b0;
+    command_hold_check = 1'b0;
+    requests_sent = 0;
+    for (int s = 0; s < STACKS; s++) begin
+      rate_free[s] = 1'b0;
+      flushes_accepted[s] = 0;
+      flushes_answered[s] = 0;
+      commands_accepted[s] = 0;
+      requested_rate[s] = 1'b0;
+    end
+    controller_defaults();
   endfunction
 
 endpackage
