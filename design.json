@@ -199,17 +199,13 @@
       "+test=reset_core",
       "+test=reset_stack",
       "+test=reset_reg",
-      "+test=rate",
+      "+test=rate,rate_reselect,rate_core_reset",
       "+test=hold_full",
       "+test=retire_core_reset",
-      "+test=registers",
+      "+test=registers,command_hold",
       "+test=refusal",
       "+test=random +seed=1",
-      "+test=capture",
-      "+test=rate_reselect",
-      "+test=rate_core_reset",
-      "+test=test_mode_resets",
-      "+test=command_hold"
+      "+test=capture,test_mode_resets"
     ]
   },
   "spec": "doc/interface.rst",
