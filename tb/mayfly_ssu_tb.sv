@@ -520,6 +520,8 @@ module mayfly_ssu_tb;
   // Bring the bench back to its state at time zero for the next case
   task automatic restart_bench();
     real common;
+    int unsigned errors_before;
+    errors_before = error_count;
     if (test_mode) begin
       leave_test_mode();
     end
@@ -540,6 +542,9 @@ module mayfly_ssu_tb;
     // and its first register access fall where they fall in a run of their own
     common = 10.0 * core_period;
     #(common * $ceil(($realtime + core_period) / common) - $realtime);
+    if (error_count != errors_before) begin
+      $display("%0d errors while the bench restarted after test %s", error_count - errors_before, test_name);
+    end
     -> bench_restart;
   endtask
 
