@@ -203,12 +203,29 @@ proc split_wire {pin cell name} {
     error "slew repair: no single driving pin on the net of $pin"
   }
   lassign [pin_location [get_full_name $driver]] x0 y0
+
+  # A driver over its limit is split at its farthest load
+  if {[get_full_name $driver] eq $pin} {
+    set farthest -1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_location [get_full_name $load]] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set pin [get_full_name $load]
+      }
+    }
+    if {$farthest < 0} {
+      error "slew repair: $pin drives no load"
+    }
+  }
   lassign [pin_location $pin] x1 y1
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
     -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
     -buffer_name $name -net_name ${name}_net
   puts [format "%s: %s at the middle of its %.1f um from %s" $pin $cell \
     [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name $driver]]
+  return [get_full_name $driver]
 }
 set split_index 0
 for {set round 1} {1} {incr round} {
@@ -219,8 +236,24 @@ for {set round 1} {1} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+  # Split the loads first, and a driver only where none of its loads was
+  set loads {}
+  set drivers {}
   foreach pin $slew_pins {
-    split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
+    if {[get_property [get_pins $pin] direction] eq "output"} {
+      lappend drivers $pin
+    } else {
+      lappend loads $pin
+    }
+  }
+  set split_drivers {}
+  foreach pin $loads {
+    lappend split_drivers [split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]]
+  }
+  foreach pin $drivers {
+    if {$pin ni $split_drivers} {
+      split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
+    }
   }
   route_changes $build/reports/clock_eco_drc.rpt
 }
