@@ -386,19 +386,20 @@ from the repair after global placement, which draw 12.16 mW. They sit on
 nets that cross the strip: the request data fanning out from the dispatch
 stage to eight partitions, the response merge, whose stages spread along
 the whole strip, and the broadcast nets (``scan_en``, ``test_mode`` and the
-resets). The layout fixes each at its cause:
+resets). From release 1.4 on, timed global placement leaves the netlist alone, and
+the repair after it works on legal places. The top's repair has no bound on
+wire length. Bounded at 200 um, it buffered every bus along the strip, and
+the buffers' pins crowded the strip above the middle partitions: global
+routing left 11 gcell edges over their tracks there, and none without the
+bound. The partition keeps the bound of 200 um, which its M4 and M5 give
+(about 20 ohm and 0.18 fF per um, so that a wire's own slew reaches half of
+the 320 ps limit at about 200 um).
 
-- The dispatch stage stays fenced at the middle of the strip, and each
-  response merge stage is fenced between the partitions that it merges, so
-  that a stage sits beside the pins it serves.
-- The repair's longest wire is derived from the layer's RC and the slew
-  limit. On M4 and M5 (about 20 ohm and 0.18 fF per um) a wire's own slew
-  reaches half of the top's 320 ps limit at about 200 um, so a wire up to
-  200 um needs no buffer for length and the repair is told so.
-- Long nets take fewer and stronger buffers (up to BUFx12 and BUFx16f).
-- The broadcast nets get one buffer tree each, built after placement like
-  a clock tree with its leaves at each partition's pins, in place of
-  repair buffers strung along the strip.
+The response merge stages and the dispatch stage are placed freely. A trial
+that held each merge stage over the boundary between the partitions that it
+merges overflowed global routing at the response pins far worse (27,638
+gcell edges over their tracks), so the stages have no fence. The broadcast
+nets are buffered by the repair, as before.
 
 The targets of release 1.4 are in Power, below.
 
