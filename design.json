@@ -199,7 +199,7 @@
       "+test=reset_core",
       "+test=reset_stack",
       "+test=reset_reg",
-      "+test=rate,rate_reselect,rate_core_reset",
+      "+test=rate,rate_reselect,rate_core_reset,rate_stack_reset",
       "+test=hold_full",
       "+test=retire_core_reset",
       "+test=registers,command_hold",

@@ -491,6 +491,7 @@ module mayfly_ssu_tb;
       "random": test_random_mix();
       "rate_reselect": test_rate_reselect();
       "rate_core_reset": test_rate_core_reset();
+      "rate_stack_reset": test_rate_stack_reset();
       "test_mode_resets": test_test_mode_resets();
       "command_hold": test_command_hold();
       default: report_error($sformatf("unknown test %s", name));
@@ -2057,6 +2058,38 @@ module mayfly_ssu_tb;
     // Traffic at the final rates
     traffic_on = 1'b1;
     wait_core(1500);
+  endtask
+
+  // Every port at reduced rate through a stack reset. Keep to one RATE_SEL
+  // write before the reset, so that the write after it must turn each port's
+  // request toggle back to 0, as rate_reselect does for port 3 alone.
+  task automatic test_rate_stack_reset();
+    pool_random(256);
+    set_rates(8'hFF);
+
+    // Reset every stack together
+    #(0.21 * core_period);
+    rst_stk_n = 8'h00;
+    $display("%t: every rst_stk_n asserted with every port at reduced rate", $realtime);
+    #(16 * 1.25 * core_period);
+    rst_stk_n = 8'hFF;
+    wait_core(200);
+    if (stk_rate_pins !== 8'h00) begin
+      report_error($sformatf("stk_rate pins are %02h after every stack reset, expected 00", stk_rate_pins));
+    end
+    expect_reg(REG_RATE_STATUS, 32'hFFFF, 32'h0000, "rate status after every stack reset");
+    expect_reg(REG_RATE_SEL, 32'hFF, 32'hFF, "rate select kept over every stack reset");
+
+    // Write the same value again, then go back to full rate
+    set_rates(8'hFF);
+    if (stk_rate_pins === 8'hFF) begin
+      $display("%t: the same RATE_SEL value moved every port back to reduced rate after its reset", $realtime);
+    end
+    set_rates(8'h00);
+
+    // Traffic at full rate
+    traffic_on = 1'b1;
+    wait_core(1000);
   endtask
 
   // A port's rate must not move in test mode
