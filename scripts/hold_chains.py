@@ -107,8 +107,8 @@ class Layout:
         return self.nets.get(net, {}).get("driver")
 
     def clock_side(self, name):
-        """Walk a register's clock back through buffers and inverters to the
-        gate or pin that roots its tree, and name the tree."""
+        """Walk a register's clock back through buffers, inverters and clock
+        gates to the gate or pin that roots its tree, and name the tree."""
         net = self.instances[name][1].get("CLK")
         if net is None:
             return "none"
@@ -120,6 +120,9 @@ class Layout:
             if driver is None:
                 break
             cell = self.instances[driver[0]][0]
+            if cell.startswith("ICG"):
+                net = self.instances[driver[0]][1]["CLK"]
+                continue
             if cell == "PORT" or not re.match(r"^(BUF|INV|HB)", cell):
                 net = driver[0]
                 break

@@ -4,7 +4,7 @@ import collections
 import re
 
 # The flow's names for the clock tree, the scan clock branches and the clock
-# muxes and gates of the RTL
+# muxes and gates of the RTL; clock gates from synthesis go by their cell
 CLOCK = re.compile(r"^(clkbuf_|clkload|clock_eco_|scan_delay_(u_port\d+|register)_|clk_stk_\w+_buffer\d+$|"
                    r"u_rate_mux\.u_(stack_clock_mux|gate_full|gate_red)\.|u_core_clock_mux\.|u_reg_clock_mux\.)")
 HOLD = re.compile(r"^(hold\d+$|scan_delay_)")
@@ -20,7 +20,7 @@ def instance_class(name, cell):
         return "partitions"
     if cell.startswith("fake"):
         return "SRAMs"
-    if CLOCK.match(name):
+    if CLOCK.match(name) or cell.startswith("ICG"):
         return "clock network"
     if HOLD.match(name):
         return "hold and delay buffers"
