@@ -189,9 +189,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_source_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 # Slew at the flops behind a clock gate above which the gate is split, in ps
-# at the slow corner on placement estimates. Sign-off read 63 ps at TT,
-# against its 60, where the estimate here read 100.
-set clock_gate_slew_limit 55
+# at the slow corner on placement estimates. The strip's routes run longer
+# than the estimates: at 55 ps, sign-off read 61.1 ps at TT on one gated
+# flop of the merge stages, against its 60.
+set clock_gate_slew_limit 40
 # Band of the leaves when the chains are stitched again after the tree, in um
 set scan_order_band 8.64
 set clock_skew_limit 100
