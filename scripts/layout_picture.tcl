@@ -1,7 +1,7 @@
 # Layout picture of a placed DEF
 
 # doc/layout_grid.png is drawn by this script, with SHOW_WIRES=1, from the
-# final DEF of run release-3, with `make readme-pictures PICTURE_LAYOUT=DIR`,
+# final DEF of run release-5, with `make readme-pictures PICTURE_LAYOUT=DIR`,
 # where DIR is that run's layout folder. A missing DEF stops read_def with
 # ORD-0003 and exit 1 (seen once with a wrong DEF path).
 

@@ -1,7 +1,7 @@
 # Unit picture of the routed top level
 
 # doc/layout.png is drawn by this script from the final DEF of run
-# release-3, with `make readme-pictures PICTURE_LAYOUT=DIR`, where DIR is
+# release-5, with `make readme-pictures PICTURE_LAYOUT=DIR`, where DIR is
 # that run's layout folder. It runs in KLayout's application (klayout -z
 # -rd def_file=... -rd lef_files=... -rd out=...) and not in the klayout
 # Python module, because the module's own font has capitals only and the
@@ -39,7 +39,8 @@ OTHERS = [
     ("port flops, syncs, scan delay",
      ["u_core_reset_sync.", "u_reg_reset_sync.", "scan_delay_", "core_req_credit",
       "rate_current", "rate_busy", "flush_done", "flush_abort", "drain_busy"], "#f0c000"),
-    ("clock tree", ["clkbuf_", "clock_eco_", "u_core_clock_mux.", "u_reg_clock_mux."], "#000000"),
+    ("clock tree and gates", ["clkbuf_", "clock_eco_", "clockgate$", "u_core_clock_mux.",
+                              "u_reg_clock_mux."], "#000000"),
 ]
 PHYSICAL = ("FILLER", "TAPCELL")
 
