@@ -13,7 +13,9 @@ def parse_arguments():
     parser.add_argument("--block", required=True, help="master name of the hardened block")
     parser.add_argument("--block-report", required=True, help="the block's sign-off report.json")
     parser.add_argument("--block-def", required=True, help="the block's routed DEF, as signed off")
-    parser.add_argument("--buffer", action="append", default=["BUF*", "INV*"],
+    # Hold repair may size an input's port buffer down to the library's hold
+    # buffer, which is a buffer all the same
+    parser.add_argument("--buffer", action="append", default=["BUF*", "INV*", "HB*"],
                         help="master pattern that counts as a port buffer")
     parser.add_argument("--clock", action="append", default=[],
                         help="port pattern of a clock, which the tree buffers")
