@@ -146,7 +146,8 @@ def block_chains(netlist, blocks):
     loads = {}
     for name, instance in netlist["instances"].items():
         pins = instance["pins"]
-        if instance["cell"].startswith("BUF") and "A" in pins and "Y" in pins:
+        # Hold repair pads these connections with the library's hold buffers
+        if instance["cell"].startswith(("BUF", "HB")) and "A" in pins and "Y" in pins:
             driver[plain(pins["Y"])] = plain(pins["A"])
             loads.setdefault(plain(pins["A"]), []).append(plain(pins["Y"]))
     for target, source in netlist["assigns"].items():
