@@ -9,13 +9,13 @@ gives what you need to place, power, clock, constrain and test the block.
 Ports and their protocols are specified in the Mayfly-SSU interface, and the
 sizes and margins are derived in the Mayfly-SSU design plan.
 
-Every figure of release 1.2's layout in this guide comes from run
-release-3, release 1.2 built from a clean checkout: the sign-off of both
-levels, the project's own checks, and the hand-off views with their clock
-reports. Release 1.3 (run release-4) rebuilt that layout with the same
-final DEFs, byte for byte, and added the ECO'd top of revision 2, whose
-figures, in the section Revision 2, are release-4's. The power split by class is power-hold-1, which reads
-release-3's sign-off files.
+The hand-off is release 1.4 (run release-5), a new layout of both levels in
+release 1.2's outline, pins and power grid. Its power figures below are
+release-5's. The other layout figures in this guide (pin positions, the
+grid's drop, clock skew and insertion, and flat timing) come from run
+release-3, release 1.2's layout, and have not been read again on release 1.4's
+layout in this guide; the release-5 record gives that layout's sign-off and
+own check figures.
 
 Outline and abutment
 --------------------
@@ -78,10 +78,11 @@ Power
 
 The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Feed each
 rail on M9 from points about 50 um apart, as under a bump array. The block
-draws 185.51 mW in the sign-off power check at 0.7 V (release-3), which is
-265 mA on each rail. Of this, the eight partitions draw 127.87 mW, the four
-SRAMs 24.48 mW and the top's own cells 33.15 mW, of which its clock network
-takes 4.73 mW (power-hold-1).
+draws 109.51 mW in the sign-off power check at 0.7 V (release-5), which is
+156 mA on each rail. Of this, the eight partitions draw 55.75 mW, the four
+SRAMs 24.48 mW (13.98 mW from their views and 10.5 mW that the sign-off adds)
+and the top's other cells 29.28 mW, of which its clock network and clock
+gates take 5.88 mW (release-5).
 
 The static drop limit is 3% of the supply (21 mV) on each rail. It is shared
 as 1.0% inside a partition and 2.0% in the top's grid, because the two drops

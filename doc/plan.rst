@@ -387,7 +387,10 @@ nets that cross the strip: the request data fanning out from the dispatch
 stage to eight partitions, the response merge, whose stages spread along
 the whole strip, and the broadcast nets (``scan_en``, ``test_mode`` and the
 resets). From release 1.4 on, timed global placement leaves the netlist alone, and
-the repair after it works on legal places. The top's repair has no bound on
+the repair after it works on legal places. The incremental timed placement
+of the detailed placement stage still repairs, and placed 11,307 of release
+1.4's repair buffers at the top; without that repair, global routing failed
+(runs/top-route-5.rst). The top's repair has no bound on
 wire length. Bounded at 200 um, it buffered every bus along the strip, and
 the buffers' pins crowded the strip above the middle partitions: global
 routing left 11 gcell edges over their tracks there, and none without the

@@ -57,4 +57,8 @@ eco-trial5    mayfly_ssu ECO, routed    +15.7    0        +10.7 n/a             
 release-4     all three  sign-off,      +15.7    0        +10.7 0 (GR)          0       PASS / OPEN / OPEN release-4.rst
                          hand-off
 port-resets-1 ssu_port   crossings      +5.2     0        +9.7  not read        n/a     13 of 13 crossings port-resets-1.rst
+top-route-5   mayfly_ssu global route   -170     -4.49    -35.8 0 (GR)          0       11 trials          top-route-5.rst
+              (gated)    trials
+release-5     both       sign-off,      +10.7    0        +5.1  0 (GR)          0       PASS / FAIL        release-5.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
