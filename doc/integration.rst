@@ -228,8 +228,8 @@ At power-on, assert ``rst_core_n`` and ``rst_reg_n`` together. The slice then
 starts with no stack retired. Each of the two domains reloads the retirement
 from the other after its own reset, so to keep it, either reset must be
 asserted at least 20 ``clk_reg`` cycles (100 ns) after the other has risen.
-Resets that overlap or come closer leave the slice with no stack retired, as
-at power-on. After ``rst_stk_n_N`` port N runs at full rate.
+Resets that overlap or come closer can leave the slice with no stack retired,
+as at power-on. After ``rst_stk_n_N`` port N runs at full rate.
 The effects of a reset of one domain alone are listed in the Mayfly-SSU
 interface, section Resets.
 

@@ -261,7 +261,7 @@ Offset      Name             Access Fields
 =========== ================ ====== ===========================================================
 ``0x0000``  ``ID``           RO     ``0x4D53_0002`` (revision 2; ``0x4D53_0001`` in revision 1)
 ``0x0004``  ``RATE_SEL``     RW     [7:0] requested rate of port N (1 reduced)
-``0x0008``  ``RATE_STATUS``  RO     [7:0] rate that port N runs at; [15:8] change in progress on port N
+``0x0008``  ``RATE_STATUS``  RO     [7:0] rate that port N runs at; [15:8] port N is taking a ``RATE_SEL`` write or changing rate
 ``0x0010``  ``RETIRE``       RW     write [2:0] stack and [31] start; read [2:0] the stack last started
 ``0x0014``  ``RETIRED``      RO     [7:0] retired stacks
 ``0x0018``  ``WALK_STATUS``  RO     [0] busy; [1] last retire command refused; [2] fabric open; [4:3] refusal reason; [27:16] current group
@@ -410,10 +410,10 @@ effects.
    reset arrives stays there, unchanged, until the controller takes it, as the
    valid/ready rule requires. The stack side sees the reset through a
    synchronizer on its own clock, up to three stack clock edges after
-   ``rst_core_n`` falls. A beat that it takes from the write-data FIFO before
-   then carries the write's data and strobes, and every later beat of the
-   writes accepted before the reset carries zero strobes. It drops responses
-   to tags issued before the reset.
+   ``rst_core_n`` falls. A command or write beat that it takes from its FIFOs
+   before then is sent as usual, the beat with the write's data and strobes,
+   and every later beat of the writes accepted before the reset carries zero
+   strobes. It drops responses to tags issued before the reset.
    Dispatch's credit counts restart at zero, and each partition grants its
    credits only when no tag issued before the reset is outstanding and no
    write beat is owed, so no tag is reused while it is still at the
@@ -446,10 +446,10 @@ together, as at power-on, no domain holds the retirement state, and the slice
 starts with no stack retired. To keep the retirement, either reset must be
 asserted at least 20 ``clk_reg`` cycles (100 ns) after the other has risen,
 because each domain reloads its copy from the other after its own reset.
-Resets that overlap or come closer leave the slice with no stack retired, as
-at power-on. ``RETIRED`` then reads 0, every group maps to its default stack,
-and a read of a line written after a walk returns stale data from the old
-stack.
+Resets that overlap or come closer can leave the slice with no stack retired,
+as at power-on. If they do, ``RETIRED`` reads 0, every group maps to its
+default stack, and a read of a line written after a walk returns stale data
+from the old stack.
 
 Each reset must stay low for at least 16 ``clk_core`` cycles and for at least
 4 edges of the stack clock that runs. Shorter resets can leave one side of a
