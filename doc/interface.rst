@@ -247,7 +247,9 @@ while ``clk_scan`` and every functional clock are low. Every reset
 synchronizer is held released while ``test_mode`` is high. A reset pin that
 falls in test mode therefore still holds its domain's valid and ready outputs
 low, but the registers behind its synchronizer keep their state and no table
-fill starts, which is why the block is reset before test mode. A port keeps the rate that it had when
+fill starts, which is why the block is reset before test mode. No transfer
+takes place while the pin holds its handshakes low, so requests in flight
+complete once it rises. A port keeps the rate that it had when
 ``test_mode`` rose. Write no ``RATE_SEL`` in test mode. A rate change needs the
 stack clocks for the rate mux's branch enables, and while they are stopped
 the port shows the change in progress in ``RATE_STATUS`` and issues no

@@ -135,6 +135,10 @@ module ssu_port #(
   logic         abort_take;
 
   logic         credit;
+  logic         core_response_ready;
+  logic         stack_command_ready;
+  logic         stack_write_ready;
+  logic         stack_response_valid;
   logic         response_valid;
   logic         flush_done_pulse;
   logic         flush_abort_pulse;
@@ -343,7 +347,7 @@ module ssu_port #(
     .abort_valid          (abort_valid),
     .abort_take           (abort_take),
     .core_rsp_valid       (response_valid),
-    .core_rsp_ready       (core_rsp_ready),
+    .core_rsp_ready       (core_response_ready),
     .core_rsp_id          (core_rsp_id),
     .core_rsp_data        (core_rsp_data),
     .core_rsp_last        (core_rsp_last),
@@ -434,16 +438,16 @@ module ssu_port #(
     .rate_busy             (stack_rate_busy),
     .clean                 (stack_clean_raw),
     .stk_cmd_valid         (command_valid),
-    .stk_cmd_ready         (stk_cmd_ready),
+    .stk_cmd_ready         (stack_command_ready),
     .stk_cmd_op            (stk_cmd_op),
     .stk_cmd_addr          (stk_cmd_addr),
     .stk_cmd_tag           (stk_cmd_tag),
     .stk_wr_valid          (data_valid),
-    .stk_wr_ready          (stk_wr_ready),
+    .stk_wr_ready          (stack_write_ready),
     .stk_wr_data           (stk_wr_data),
     .stk_wr_strb           (stk_wr_strb),
     .stk_wr_last           (stk_wr_last),
-    .stk_rsp_valid         (stk_rsp_valid),
+    .stk_rsp_valid         (stack_response_valid),
     .stk_rsp_ready         (response_ready),
     .stk_rsp_tag           (stk_rsp_tag),
     .stk_rsp_data          (stk_rsp_data),
@@ -451,14 +455,23 @@ module ssu_port #(
     .stk_rate              (stk_rate)
   );
 
-  // Gate every handshake output with its domain's raw reset
-  assign core_req_credit = credit & rst_core_n;
+  // Gate every handshake with its domain's raw reset, on both sides. In test
+  // mode the registers behind a low pin keep running, so they must act only
+  // on what the pins show.
+  assign core_response_ready = core_rsp_ready & rst_core_n;
   assign core_rsp_valid = response_valid & rst_core_n;
-  assign flush_done = flush_done_pulse & rst_core_n;
-  assign flush_abort = flush_abort_pulse & rst_core_n;
+  assign stack_command_ready = stk_cmd_ready & rst_stk_n;
+  assign stack_write_ready = stk_wr_ready & rst_stk_n;
+  assign stack_response_valid = stk_rsp_valid & rst_stk_n;
   assign stk_cmd_valid = command_valid & rst_stk_n;
   assign stk_wr_valid = data_valid & rst_stk_n;
   assign stk_rsp_ready = response_ready & rst_stk_n;
+
+  // Leave the credit and flush pulses open in test mode, since the top's
+  // counters that take them keep running and a hidden pulse would be lost
+  assign core_req_credit = credit & (rst_core_n | test_mode);
+  assign flush_done = flush_done_pulse & (rst_core_n | test_mode);
+  assign flush_abort = flush_abort_pulse & (rst_core_n | test_mode);
 
   // Chains are stitched after placement
   assign scan_out = 2'b00;

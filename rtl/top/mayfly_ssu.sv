@@ -500,6 +500,7 @@ module mayfly_ssu (
     .clk(core_clock),
     .rst_n(core_reset_n),
     .rst_async_n(rst_core_n),
+    .test_mode(test_mode),
     .go_q(go_q),
     .go_copy(go_copy),
     .port_q(port_q),

@@ -4,6 +4,7 @@ module ssu_dispatch (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_async_n,
+  input  logic         test_mode,
 
   input  logic         go_q,
   input  logic [8:0]   go_copy,
@@ -256,7 +257,9 @@ module ssu_dispatch (
   end
 
   assign core_req_group = second_group;
-  assign core_req_valid = second_port_valid & {8{rst_async_n}};
+  // Leave the valid open in test mode. The ports' core registers then stay
+  // out of reset and take every beat that dispatch counts as sent.
+  assign core_req_valid = second_port_valid & {8{rst_async_n | test_mode}};
 
   // Report a request of the drained group still in the top
   assign drain_pending = (go_q && (slot_group == drain_group))

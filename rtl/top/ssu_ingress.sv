@@ -52,7 +52,9 @@ module ssu_ingress (
   logic [SLICES-1:0] load1_copy;
   logic [SLICES-1:0] read_copy;
 
-  assign accept = fab_req_valid && ready_q;
+  // Take a beat only on an edge at which the pin shows ready, since a reset
+  // pin that falls in test mode hides ready_q but leaves it set
+  assign accept = fab_req_valid && ready_q && rst_async_n;
 
   // Drop a beat marked last while a first beat is expected
   assign keep = accept && (expect_second || !fab_req_last);

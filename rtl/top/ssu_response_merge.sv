@@ -187,7 +187,9 @@ module ssu_response_merge (
   // The ready pin arrives late in the cycle, so it only moves the pointers
   // and the count. Every wide enable and select is a flop copy.
   assign push = final_valid && space_q;
-  assign pop = (count != 2'd0) && fab_rsp_ready;
+  // Pop only on an edge at which the pin shows valid, since a reset pin that
+  // falls in test mode hides the queue but leaves it counting
+  assign pop = (count != 2'd0) && fab_rsp_ready && rst_async_n;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
   assign space_next = (count_next != 2'd2);
   assign write_pointer_next = push ? !write_pointer : write_pointer;
