@@ -27,17 +27,25 @@ if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }
 set gate_cells [get_lib_cells $clock_gate_cells]
-unset_dont_use $gate_cells
-clock_tree_synthesis -clk_nets $clock_tree_nets -clone_clock_gates \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}[flow_option CTS_ARGS]
-set_dont_use $gate_cells
-set_propagated_clock [all_clocks]
+proc build_trees {} {
+  global clock_tree_nets clock_root_buffer clock_buffers clock_tree_options gate_cells
+  unset_dont_use $gate_cells
+  clock_tree_synthesis -clk_nets $clock_tree_nets -clone_clock_gates \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}[flow_option CTS_ARGS]
+  set_dont_use $gate_cells
+  set_propagated_clock [all_clocks]
+}
+build_trees
 
 # Split each clock gate whose flops see a slow edge, because the builder
 # drives a gate's flops bare however far apart they lie: a gate's input slot
 # word can spread over 80 um. The copy takes the half of the flops on one
 # side of the middle along the wider span, and both stand among their flops.
 # Gates that drive other clock cells, such as the rate mux, stay whole.
+# The trees are then built again, because the builder reaches each gate
+# early by the delay of its flops' net, and the split gates' nets are
+# faster: left as built, the top's split gates clocked their flops up to
+# 60 ps before the rest (release-5).
 if {[info exists clock_gate_slew_limit]} {
   set block [ord::get_db_block]
   set split_count 0
@@ -67,6 +75,7 @@ if {[info exists clock_gate_slew_limit]} {
         lappend slow_gates $inst
       }
     }
+    puts "Split round $round: [llength $slow_gates] clock gates over $clock_gate_slew_limit ps"
     if {[llength $slow_gates] == 0} {
       break
     }
@@ -113,6 +122,7 @@ if {[info exists clock_gate_slew_limit]} {
       incr split_count
     }
     detailed_placement
+    build_trees
   }
   puts "Clock gates split for slew: $split_count"
 }
