@@ -113,6 +113,37 @@ proc named_instances {pattern most} {
   return $names
 }
 
+proc split_wire {pin cell name} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "slew repair: no single driving pin on the net of $pin"
+  }
+  lassign [pin_location [get_full_name $driver]] x0 y0
+
+  # A driver over its limit is split at its farthest load
+  if {[get_full_name $driver] eq $pin} {
+    set farthest -1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [pin_location [get_full_name $load]] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set pin [get_full_name $load]
+      }
+    }
+    if {$farthest < 0} {
+      error "slew repair: $pin drives no load"
+    }
+  }
+  lassign [pin_location $pin] x1 y1
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "%s: %s at the middle of its %.1f um from %s" $pin $cell \
+    [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name $driver]]
+  return [get_full_name $driver]
+}
 remove_fillers
 global_route -start_incremental
 
@@ -137,6 +168,43 @@ foreach {copy driver_cell buffers} $scan_branches {
   }
   puts "$copy: [llength $delay_cells] delay cells removed, driver $driver_cell, buffers $buffers on the scan clock branch"
 }
+
+# Buffer the far register clock pins. A gated flop placed in a channel
+# between two partitions, 50 um from its gate in the strip, read 65.8 ps of
+# clock slew at TT on its routed wire (release-5), over the sign-off limit
+# of 60 ps, while the placement estimates had given it less than 40 ps at
+# SS. The pins of one net over the bound share one clock buffer halfway
+# between the net's driver and their middle.
+set slow_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+}
+set clock_split_index 0
+dict for {net pins} $slow_clock_pins {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "clock slew: no single driving pin on $net"
+  }
+  lassign [pin_location [get_full_name $driver]] x0 y0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x1 [expr {$sum_x / [llength $pins]}]
+  set y1 [expr {$sum_y / [llength $pins]}]
+  set name clock_eco_clock_slew_[incr clock_split_index]
+  insert_buffer -buffer_cell $clock_slew_buffer -load_pins [get_pins $pins] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts [format "%s: %s for %d clock pins over %.0f ps, %.1f um from %s" $net $clock_slew_buffer \
+    [llength $pins] $clock_pin_slew_limit [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name $driver]]
+}
+puts "Clock pins over $clock_pin_slew_limit ps: [dict size $slow_clock_pins] nets buffered"
 
 # Repair what the moved clocks broke, as the timing ECO does
 repair_timing -setup -setup_margin $setup_margin
@@ -195,37 +263,6 @@ proc routed_figures {} {
   puts [format "Setup slack %.1f ps, hold slack %.1f ps, %d pins over their slew limit: %s" \
     $setup_slack $hold_slack [llength $pins] $pins]
   return [list $setup_slack $pins]
-}
-proc split_wire {pin cell name} {
-  set net [get_nets -of_objects [get_pins $pin]]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "slew repair: no single driving pin on the net of $pin"
-  }
-  lassign [pin_location [get_full_name $driver]] x0 y0
-
-  # A driver over its limit is split at its farthest load
-  if {[get_full_name $driver] eq $pin} {
-    set farthest -1
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [pin_location [get_full_name $load]] x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$distance > $farthest} {
-        set farthest $distance
-        set pin [get_full_name $load]
-      }
-    }
-    if {$farthest < 0} {
-      error "slew repair: $pin drives no load"
-    }
-  }
-  lassign [pin_location $pin] x1 y1
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
-    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-    -buffer_name $name -net_name ${name}_net
-  puts [format "%s: %s at the middle of its %.1f um from %s" $pin $cell \
-    [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [get_full_name $driver]]
-  return [get_full_name $driver]
 }
 set split_index 0
 for {set round 1} {1} {incr round} {

@@ -193,6 +193,12 @@ set clock_wire_layer M5
 # than the estimates: at 55 ps, sign-off read 61.1 ps at TT on one gated
 # flop of the merge stages, against its 60.
 set clock_gate_slew_limit 40
+# Bound on the clock slew at a register pin, in ps at the slow corner on the
+# routed wires, above which the clock ECO buffers the pin. Sign-off holds
+# the slew to 60 ps at TT, and read it 1.26 to 1.49 times as large at SS on
+# release-5's registers, so 70 ps at SS is at most 56 ps at TT.
+set clock_pin_slew_limit 70
+set clock_slew_buffer BUFx4_ASAP7_75t_L
 # Band of the leaves when the chains are stitched again after the tree, in um
 set scan_order_band 8.64
 set clock_skew_limit 100
