@@ -100,6 +100,16 @@ modes = ["func_full", "func_reduced"]
 reason = "raw resets from outside pins, asserted at any time. Each clears only its own side's reset synchronizer, and the stack reset also the rate mux's branch enable synchronizers, which run on that stack's own clocks. The other side sees either reset only through the synchronizer of the released reset."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_stk_n"]
+to = ["u_egress.out_valid_q", "u_egress.second_valid_q", "u_egress.out_data_q", "u_egress.out_last_q",
+      "u_*_fifo.popped_q", "u_*_fifo.read_address_q", "u_*_fifo.read_gray_q", "u_*_fifo.read_index_q",
+      "u_stack.command_*", "u_stack.data_*", "u_stack.beat_q", "u_stack.half_q", "u_stack.strobe_q",
+      "u_stack.outstanding_q", "u_stack.stale_q", "u_stack.owed_q", "u_stack.real_q", "u_stack.response_valid_q"]
+modes = ["func_full", "func_reduced"]
+reason = "each raw reset also gates the ready and valid inputs of its side's handshakes at the pins, so that a register takes no transfer that the pins did not show while test mode holds the synchronizers released. In these modes the same pin clears its side's reset synchronizer at once and releases it on the second edge after it rises, so each of these registers is held in reset whenever the pin changes, or holds a word that no valid register passes on"
+
+[[crossing]]
 scheme = "static"
 from = ["rst_core_n", "rst_stk_n"]
 modes = ["scan_shift"]
