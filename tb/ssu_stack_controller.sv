@@ -189,7 +189,9 @@ module ssu_stack_controller
       end
       cmd_waiting = 1'b0;
       wr_waiting = 1'b0;
-      drive_idle();
+      if (!keeps_driving()) begin
+        drive_idle();
+      end
       #(core_period * 0.01);
       assert (cmd_valid === 1'b0 && wr_valid === 1'b0 && rsp_ready === 1'b0)
         else report_error($sformatf("stack %0d valid or ready not low at once when its reset was asserted", PORT));
@@ -226,13 +228,21 @@ module ssu_stack_controller
     core_released = 1'b1;
   end
 
+  function automatic bit keeps_driving();
+    return resets_keep_state && drive_in_reset[PORT];
+  endfunction
+
   task automatic step();
     cycle++;
     if (rst_n !== 1'b1) begin
       assert (cmd_valid === 1'b0 && wr_valid === 1'b0 && rsp_ready === 1'b0)
         else report_error($sformatf("stack %0d valid or ready high while its reset is asserted", PORT));
-      drive_idle();
       fields_seen = 1'b0;
+      if (keeps_driving()) begin
+        drive_next();
+      end else begin
+        drive_idle();
+      end
       return;
     end
     if (!released) begin
@@ -284,14 +294,17 @@ module ssu_stack_controller
       end
     end
     follow_rate();
+    drive_next();
+  endtask
 
-    // Drive on the falling edge of the clock just sampled
+  // Drive on the falling edge of the clock just sampled
+  task automatic drive_next();
     if (sampled_on_reduced) begin
       @(negedge clk_red);
     end else begin
       @(negedge clk_full);
     end
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && !keeps_driving()) begin
       drive_idle();
       return;
     end

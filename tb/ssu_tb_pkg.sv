@@ -93,6 +93,10 @@ package ssu_tb_pkg;
   // Reset pins pulsed in test mode, which leave the block's state as it was
   bit resets_keep_state = 1'b0;
 
+  // Controllers that keep their ready and response outputs through such a
+  // pulse of their reset pin, as a controller on a reset of its own would
+  bit drive_in_reset[STACKS] = '{default: 0};
+
   // Command fields must hold at every stack edge while cmd_valid stays low
   bit command_hold_check = 1'b0;
 
@@ -118,6 +122,7 @@ package ssu_tb_pkg;
       wr_stall[s] = 1'b0;
       flush_hold[s] = 1'b0;
       response_hold[s] = 1'b0;
+      drive_in_reset[s] = 1'b0;
     end
   endfunction
 
