@@ -205,7 +205,7 @@
       "+test=registers,command_hold",
       "+test=refusal",
       "+test=random +seed=1",
-      "+test=capture,test_mode_resets"
+      "+test=capture,test_mode_resets,capture_pulses"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,6 +57,9 @@ module mayfly_ssu_tb;
 
   wire [7:0] stk_rate_pins;
   wire [7:0] stk_cmd_valid_pins;
+  wire [7:0] stk_wr_valid_pins;
+  wire [7:0] stk_wr_ready_pins;
+  wire [7:0] stk_wr_last_pins;
   wire [41:0] stk_cmd_addr_pins [STACKS];
   int stack_edges [STACKS];
   int functional_edges = 0;
@@ -132,6 +135,9 @@ module mayfly_ssu_tb;
 
     assign stk_rate_pins[n] = rate;
     assign stk_cmd_valid_pins[n] = cmd_valid;
+    assign stk_wr_valid_pins[n] = wr_valid;
+    assign stk_wr_ready_pins[n] = wr_ready;
+    assign stk_wr_last_pins[n] = wr_last;
     assign stk_cmd_addr_pins[n] = cmd_addr;
 
     // Count full-rate stack edges
@@ -493,6 +499,7 @@ module mayfly_ssu_tb;
       "rate_core_reset": test_rate_core_reset();
       "rate_stack_reset": test_rate_stack_reset();
       "test_mode_resets": test_test_mode_resets();
+      "capture_pulses": test_capture_pulses();
       "command_hold": test_command_hold();
       default: report_error($sformatf("unknown test %s", name));
     endcase
@@ -2216,6 +2223,184 @@ module mayfly_ssu_tb;
     pool_random(256);
     traffic_on = 1'b1;
     wait_fabric(300);
+    leave_test_mode();
+    wait_core(300);
+  endtask
+
+  // Set or clear rst_core_n with rst_reg_n, or rst_stk_n_N for a port
+  function automatic void set_pulse_pin(input int port, input logic value);
+    if (port < 0) begin
+      rst_core_n = value;
+      rst_reg_n = value;
+    end else begin
+      rst_stk_n[port] = value;
+    end
+  endfunction
+
+  // Drop a reset pin at a phase of the current clk_scan cycle and raise it
+  // at the same phase five cycles later
+  task automatic capture_pulse(input int port, input real phase_ns);
+    string name;
+    name = port < 0 ? "rst_core_n and rst_reg_n" : $sformatf("rst_stk_n_%0d", port);
+    #(phase_ns * core_period);
+    set_pulse_pin(port, 1'b0);
+    $display("%t: %s low in capture, %0.1f ns into the clk_scan cycle, %0d requests outstanding",
+             $realtime, name, phase_ns, reference.outstanding_count());
+    repeat (5) @(posedge clk_scan);
+    #(phase_ns * core_period);
+    set_pulse_pin(port, 1'b1);
+  endtask
+
+  // Wait for the clk_scan edge that takes beat 0, 1 or 2 of a write on a
+  // port, so that the write's next beat is on the pins in the cycle after
+  task automatic wait_write_beat(input int port, input int beat, input int limit_cycles, output bit found);
+    bit aligned;
+    int next_beat;
+    aligned = 1'b0;
+    next_beat = 0;
+    found = 1'b0;
+    for (int cycles = 0; cycles < limit_cycles && !found; cycles++) begin
+      @(posedge clk_scan);
+      if (stk_wr_valid_pins[port] === 1'b1 && stk_wr_ready_pins[port] === 1'b1) begin
+        found = aligned && next_beat == beat;
+        next_beat = stk_wr_last_pins[port] === 1'b1 ? 0 : next_beat + 1;
+        aligned = aligned || stk_wr_last_pins[port] === 1'b1;
+      end
+    end
+  endtask
+
+  // Count the reads to one port that the fabric takes while its controller
+  // takes no command, up to the point where the fabric stops
+  task automatic fill_port(input int port, output int taken);
+    int base;
+    int last;
+    int quiet;
+    cmd_stall[port] = 1'b1;
+    base = u_fabric.accepted;
+    for (int i = 0; i < 24; i++) begin
+      script_full(1'b0, line_in_group(nth_group_of_stack(port, 40 + i)));
+    end
+    last = base;
+    quiet = 0;
+    while (quiet < 30) begin
+      @(posedge clk_fabric);
+      quiet = u_fabric.accepted == last ? quiet + 1 : 0;
+      last = u_fabric.accepted;
+    end
+    taken = u_fabric.accepted - base;
+    if (taken >= 24) begin
+      report_error($sformatf("fabric took all 24 reads to port %0d with its controller stalled", port));
+    end
+    cmd_stall[port] = 1'b0;
+    drain(1000);
+  endtask
+
+  // Fill every port in turn, so that a credit lost for good shows
+  task automatic fill_ports(output int taken[STACKS]);
+    for (int port = 0; port < STACKS; port++) begin
+      taken[port] = -1;
+    end
+    for (int port = 0; port < STACKS; port++) begin
+      fill_port(port, taken[port]);
+      if (reference.outstanding_count() > 0) begin
+        report_error($sformatf("ports after port %0d not filled, because requests to it stay open", port));
+        break;
+      end
+    end
+    $display("%t: reads taken with each controller stalled in turn: %0d %0d %0d %0d %0d %0d %0d %0d", $realtime,
+             taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]);
+  endtask
+
+  // Reset pins pulsed in capture under traffic to every port, with the
+  // fabric and every controller ready. The pins must gate what the domain
+  // takes and sends, not only what it shows, so every request in flight
+  // completes once with its data.
+  task automatic test_capture_pulses();
+    real core_phases[4] = '{2.5, 4.0, 6.5, 8.0};
+    line_addr_t line;
+    bit found;
+    int taken_before[STACKS];
+    int taken_after[STACKS];
+    pool_random(1024);
+
+    // Leave two idle cycles on average after each request of two beats
+    gap_percent = 67;
+    beat_gap_percent = 0;
+    fabric_ready_percent = 100;
+    for (int s = 0; s < STACKS; s++) begin
+      cmd_ready_percent[s] = 100;
+      wr_ready_percent[s] = 100;
+      drive_in_reset[s] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    wait_core(300);
+    enter_test_mode();
+    resets_keep_state = 1'b1;
+    wait_fabric(100);
+
+    // Fill each port against its stalled controller, to count its credits
+    drain(1000);
+    fill_ports(taken_before);
+    traffic_on = 1'b1;
+    wait_fabric(40);
+
+    // Pulse the core and register resets at four phases of the clk_scan cycle
+    foreach (core_phases[i]) begin
+      @(posedge clk_scan);
+      capture_pulse(-1, core_phases[i]);
+      wait_fabric(17 + 6 * i);
+    end
+
+    // Pulse the reset of stack 1 after each of the first three beats of a write
+    for (int beat = 0; beat < 3; beat++) begin
+      for (int i = 0; i < 3; i++) begin
+        script_full(1'b1, line_in_group(nth_group_of_stack(1, 4 * beat + i)));
+      end
+      wait_write_beat(1, beat, 400, found);
+      if (!found) begin
+        report_error($sformatf("no write beat %0d on stack 1 to pulse its reset after", beat));
+        continue;
+      end
+      capture_pulse(1, 2.5);
+      wait_fabric(20);
+    end
+
+    // Pulse the resets of stacks 0 and 2 with requests aimed at them
+    for (int port = 0; port <= 2; port += 2) begin
+      for (int i = 0; i < 4; i++) begin
+        line = line_in_group(nth_group_of_stack(port, 20 + i));
+        script_full(i % 2 == 0, line);
+      end
+      wait_fabric(6);
+      @(posedge clk_scan);
+      capture_pulse(port, 4.0 + port);
+      wait_fabric(20);
+    end
+
+    // Wait for every request that was in flight at a pulse
+    drain(3000);
+    $display("%t: %0d requests answered and %0d reads checked after the pulses",
+             $realtime, reference.completed_ok, reference.reads_checked);
+
+    // Check that every port still holds as many requests as before the pulses
+    fill_ports(taken_after);
+    for (int port = 0; port < STACKS; port++) begin
+      if (taken_after[port] != taken_before[port]) begin
+        report_error($sformatf("fabric took %0d reads to port %0d with its controller stalled after the pulses, %0d before",
+                               taken_after[port], port, taken_before[port]));
+      end
+    end
+
+    // Read a register, then let pulses act as resets again
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset pulses in capture");
+    resets_keep_state = 1'b0;
+    for (int s = 0; s < STACKS; s++) begin
+      drive_in_reset[s] = 1'b0;
+    end
+
+    // Run traffic in capture again, then go back to functional use
+    traffic_on = 1'b1;
+    wait_fabric(200);
     leave_test_mode();
     wait_core(300);
   endtask
