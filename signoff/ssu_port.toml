@@ -148,12 +148,12 @@ from = ["u_rate_mux.u_full_enable_sync.q", "u_rate_mux.u_reduced_enable_sync.q",
 gated_by = ["u_stack.select_q"]
 reason = "branch enables of the glitch-free rate mux, each synchronized into its own source clock behind the select"
 
-# Partition bench, which checks drain_busy, flush_abort and the error
-# responses at the partition's own pins
+# Partition bench, which checks drain_busy, flush_abort, the error responses
+# and reset pulses in test mode at the partition's own pins
 [[extra_bench]]
 top = "ssu_port_tb"
 files = ["tb/port/ssu_port_tb.sv"]
-plusargs = ["+test=drain", "+test=stack_reset", "+test=flush_abort"]
+plusargs = ["+test=drain", "+test=stack_reset", "+test=flush_abort", "+test=capture_pulses"]
 
 # Area and power of release 1.4 (design plan, Area and power of release 1.4)
 [[goal]]

@@ -18,6 +18,10 @@ module ssu_port_tb;
   logic clk_scan = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_stk_n = 1'b0;
+  logic test_mode = 1'b0;
+
+  // Functional clocks stop low when this falls
+  bit functional_clocks_on = 1'b1;
 
   // Core side
   logic         core_req_valid = 1'b0;
@@ -72,13 +76,18 @@ module ssu_port_tb;
     return period_ns;
   endfunction
 
-  initial forever #(0.5 * clock_scale()) clk_core = ~clk_core;
-  initial forever #(0.625 * clock_scale()) clk_stk_full = ~clk_stk_full;
-  initial forever #(0.83335 * clock_scale()) clk_stk_red = ~clk_stk_red;
+  initial forever #(0.5 * clock_scale()) if (functional_clocks_on || clk_core) clk_core = ~clk_core;
+  initial forever #(0.625 * clock_scale()) if (functional_clocks_on || clk_stk_full) clk_stk_full = ~clk_stk_full;
+  initial forever #(0.83335 * clock_scale()) if (functional_clocks_on || clk_stk_red) clk_stk_red = ~clk_stk_red;
   initial forever #(5.0 * clock_scale()) clk_scan = ~clk_scan;
 
+  // In test mode the top feeds clk_scan to the core tree, and the bench's
+  // core side and controller run on it too
+  wire core_clock = test_mode ? clk_scan : clk_core;
+  wire stack_clock = test_mode ? clk_scan : clk_stk_full;
+
   ssu_port dut (
-    .clk_core        (clk_core),
+    .clk_core        (core_clock),
     .clk_stk_full    (clk_stk_full),
     .clk_stk_red     (clk_stk_red),
     .clk_scan        (clk_scan),
@@ -125,7 +134,7 @@ module ssu_port_tb;
     .stk_rate        (stk_rate),
     .stk_rate_ack    (stk_rate_ack),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (2'b00),
     .scan_out        (scan_out)
   );
@@ -187,9 +196,10 @@ module ssu_port_tb;
   bit          read_second = 1'b0;
   int          read_id = 0;
   bit          rsp_ready_hold = 1'b0;
+  bit          rsp_ready_always = 1'b0;
 
   // Sample what the bench drove at each core edge
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     query_of[cycle] = drain_group;
     if (core_req_valid && !core_req_last) begin
       first_cycle[core_req_id] = cycle;
@@ -204,7 +214,7 @@ module ssu_port_tb;
   // Every request outstanding when the stack side is reset ends in an error
   // response or a flush abort
   always @(negedge rst_stk_n) begin
-    if (cycle > 0) begin
+    if (cycle > 0 && !test_mode) begin
       for (int id = 0; id < next_id; id++) begin
         if (sent[id] && end_cycle[id] == NEVER) begin
           dropped[id] = 1'b1;
@@ -326,7 +336,7 @@ module ssu_port_tb;
   endfunction
 
   // Watch the core side on the falling edge, after the rising edge's updates
-  always @(negedge clk_core) begin
+  always @(negedge core_clock) begin
     if (rst_core_n && cycle > 4) begin
       check_drain(cycle);
 
@@ -349,10 +359,12 @@ module ssu_port_tb;
       end
 
       // Take response beats
-      core_rsp_ready = !rsp_ready_hold && $urandom_range(99) < 70;
+      core_rsp_ready = !rsp_ready_hold && (rsp_ready_always || $urandom_range(99) < 70);
       if (core_rsp_valid && core_rsp_ready) begin
         take_response_beat();
       end
+    end else if (test_mode && {core_rsp_valid, core_req_credit, flush_done, flush_abort} !== 4'b0000) begin
+      miss("core-side valid, credit or flush result high during rst_core_n");
     end
   end
 
@@ -379,6 +391,8 @@ module ssu_port_tb;
   int stack_cycle = 0;
   int commands_taken = 0;
   int writes_owing = 0;
+  int beats_taken = 0;
+  int beat_number = 0;
 
   function automatic void controller_clear();
     commands.delete();
@@ -394,7 +408,9 @@ module ssu_port_tb;
   endfunction
 
   always @(negedge rst_stk_n) begin
-    controller_clear();
+    if (!test_mode) begin
+      controller_clear();
+    end
   end
 
   function automatic int owing_write();
@@ -416,14 +432,17 @@ module ssu_port_tb;
     return -1;
   endfunction
 
-  always @(negedge clk_stk_full) begin
+  always @(negedge stack_clock) begin
     stack_cycle++;
     stk_rate_ack = stk_rate;
-    if (!rst_stk_n) begin
+    if (!rst_stk_n && (stk_cmd_valid !== 1'b0 || stk_wr_valid !== 1'b0 || stk_rsp_ready !== 1'b0)) begin
+      miss("stack-side valid or ready high during rst_stk_n");
+    end
+
+    // A pulse in test mode leaves the controller as it was, with its ready
+    // high and its response on the pins
+    if (!rst_stk_n && !test_mode) begin
       controller_clear();
-      if (stk_cmd_valid !== 1'b0 || stk_wr_valid !== 1'b0 || stk_rsp_ready !== 1'b0) begin
-        miss("stack-side valid or ready high during rst_stk_n");
-      end
     end else begin
       command_t command;
       int index;
@@ -464,6 +483,8 @@ module ssu_port_tb;
           if (stk_wr_last !== (commands[index].beats == 3)) begin
             miss($sformatf("write beat %0d of tag %0d has wr_last %b", commands[index].beats, commands[index].tag, stk_wr_last));
           end
+          beat_number = commands[index].beats;
+          beats_taken++;
           commands[index].beats++;
         end
       end
@@ -493,14 +514,14 @@ module ssu_port_tb;
 
   // Core-side driver, as dispatch would send
   task automatic wait_cycles(int count);
-    repeat (count) @(negedge clk_core);
+    repeat (count) @(negedge core_clock);
   endtask
 
   task automatic send(logic [1:0] op, logic [11:0] group, output int id);
     int waited;
     waited = 0;
     while (credits == 0) begin
-      @(negedge clk_core);
+      @(negedge core_clock);
       waited++;
       if (waited > 2000) begin
         miss("no credit for 2000 cycles");
@@ -529,10 +550,10 @@ module ssu_port_tb;
     core_req_data = {8{$urandom}};
     core_req_be = '1;
     core_req_last = 1'b0;
-    @(negedge clk_core);
+    @(negedge core_clock);
     core_req_data = {8{$urandom}};
     core_req_last = 1'b1;
-    @(negedge clk_core);
+    @(negedge core_clock);
     core_req_valid = 1'b0;
     core_req_last = 1'b0;
   endtask
@@ -570,7 +591,7 @@ module ssu_port_tb;
     int waited;
     waited = 0;
     while ((outstanding() > 0 || read_second) && waited < limit) begin
-      @(negedge clk_core);
+      @(negedge core_clock);
       waited++;
     end
     if (outstanding() > 0) begin
@@ -580,7 +601,7 @@ module ssu_port_tb;
 
   // Change a reset between edges, away from both clocks' edges
   task automatic set_stack_reset(logic value);
-    @(negedge clk_core);
+    @(negedge core_clock);
     #(0.1 * period);
     rst_stk_n = value;
     $display("%t: rst_stk_n %s", $realtime, value ? "released" : "asserted");
@@ -621,7 +642,7 @@ module ssu_port_tb;
     fork
       begin
         repeat (600) begin
-          @(negedge clk_core);
+          @(negedge core_clock);
           case ($urandom_range(2))
             0: drain_group = group;
             1: drain_group = other;
@@ -644,7 +665,7 @@ module ssu_port_tb;
     fork
       begin
         repeat (500) begin
-          @(negedge clk_core);
+          @(negedge core_clock);
           drain_group = $urandom_range(1) ? group : other;
         end
       end
@@ -796,6 +817,106 @@ module ssu_port_tb;
     end
   endtask
 
+  // Stop the functional clocks low, then raise test_mode while clk_scan is low
+  task automatic enter_test_mode();
+    functional_clocks_on = 1'b0;
+    #(6.0 * period);
+    @(negedge clk_scan);
+    #(1.0 * period);
+    test_mode = 1'b1;
+    $display("%t: functional clocks stopped, test_mode high", $realtime);
+  endtask
+
+  // Hold a reset pin low for five clk_scan cycles. It falls and rises in the
+  // high half of the cycle, because the bench decides each handshake at the
+  // falling edge before the rising edge that makes it.
+  task automatic capture_pulse(bit core);
+    #(2.5 * period);
+    if (core) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_stk_n = 1'b0;
+    end
+    $display("%t: %s low in capture, %0d requests outstanding", $realtime, core ? "rst_core_n" : "rst_stk_n", outstanding());
+    repeat (5) @(posedge clk_scan);
+    #(2.5 * period);
+    rst_core_n = 1'b1;
+    rst_stk_n = 1'b1;
+  endtask
+
+  // Reset pins pulsed in capture. The partition keeps its state, so every
+  // request completes once, and a pin held low hides no handshake, credit
+  // or flush result.
+  task automatic test_capture_pulses();
+    int id;
+    int seen;
+    bit found;
+    logic [11:0] group;
+    group = 12'h1d6;
+    drain_group = group;
+    enter_test_mode();
+    rsp_ready_always = 1'b1;
+    send_many(4, group, 50);
+    wait_all(300, "requests before the pulses");
+
+    // Pulse the stack reset after each of the first three beats of a write
+    for (int beat = 0; beat < 3; beat++) begin
+      found = 1'b0;
+      fork
+        send_many(3, group, 100);
+        begin
+          seen = beats_taken;
+          for (int cycles = 0; cycles < 200 && !found; cycles++) begin
+            @(posedge clk_scan);
+            found = beats_taken != seen && beat_number == beat;
+            seen = beats_taken;
+          end
+          if (found) begin
+            capture_pulse(1'b0);
+          end else begin
+            miss($sformatf("no write beat %0d to pulse rst_stk_n after", beat));
+          end
+        end
+      join
+      wait_all(300, $sformatf("a stack reset pulse after write beat %0d", beat));
+    end
+
+    // Pulse the core reset while the command FIFO drains, so that credits
+    // return and responses leave during the pulse
+    for (int delay = 0; delay < 4; delay += 3) begin
+      cmd_hold = 1'b1;
+      send_many(10, group, 0);
+      wait_cycles(10);
+      cmd_hold = 1'b0;
+      wait_cycles(delay);
+      @(posedge clk_scan);
+      capture_pulse(1'b1);
+      wait_all(300, $sformatf("a core reset pulse %0d cycles after the controller took commands again", delay));
+    end
+
+    // Pulse the core reset while the answer to a flush comes back
+    for (int delay = 0; delay < 6; delay += 2) begin
+      flush_hold = 1'b1;
+      send(OP_FLUSH, group, id);
+      wait_cycles(20);
+      flush_hold = 1'b0;
+      wait_cycles(delay);
+      @(posedge clk_scan);
+      capture_pulse(1'b1);
+      wait_all(300, $sformatf("a core reset pulse %0d cycles after the controller released a flush", delay));
+    end
+    if (dones_seen != 3) begin
+      miss($sformatf("%0d flush_done pulses for three flushes", dones_seen));
+    end
+
+    // Check that every credit is back once the port is idle
+    wait_cycles(20);
+    if (credits != 4) begin
+      miss($sformatf("%0d credits with the port idle after the pulses, expected 4", credits));
+    end
+    $display("%t: %0d credits with the port idle after the pulses", $realtime, credits);
+  endtask
+
   // Watchdog
   initial begin
     #(200000.0 * clock_scale());
@@ -818,6 +939,7 @@ module ssu_port_tb;
       "drain": test_drain();
       "stack_reset": test_stack_reset();
       "flush_abort": test_flush_abort();
+      "capture_pulses": test_capture_pulses();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
     wait_all(400, "the test");
