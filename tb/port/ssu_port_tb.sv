@@ -597,6 +597,9 @@ module ssu_port_tb;
     if (outstanding() > 0) begin
       miss($sformatf("%0d requests still outstanding %0d cycles after %s:%s", outstanding(), limit, what, outstanding_list()));
     end
+    if (read_second) begin
+      miss($sformatf("second beat of the read of ID %03h still missing %0d cycles after %s", read_id, limit, what));
+    end
   endtask
 
   // Change a reset between edges, away from both clocks' edges
@@ -881,19 +884,6 @@ module ssu_port_tb;
       wait_all(300, $sformatf("a stack reset pulse after write beat %0d", beat));
     end
 
-    // Pulse the core reset while the command FIFO drains, so that credits
-    // return and responses leave during the pulse
-    for (int delay = 0; delay < 4; delay += 3) begin
-      cmd_hold = 1'b1;
-      send_many(10, group, 0);
-      wait_cycles(10);
-      cmd_hold = 1'b0;
-      wait_cycles(delay);
-      @(posedge clk_scan);
-      capture_pulse(1'b1);
-      wait_all(300, $sformatf("a core reset pulse %0d cycles after the controller took commands again", delay));
-    end
-
     // Pulse the core reset while the answer to a flush comes back
     for (int delay = 0; delay < 6; delay += 2) begin
       flush_hold = 1'b1;
@@ -908,6 +898,30 @@ module ssu_port_tb;
     if (dones_seen != 3) begin
       miss($sformatf("%0d flush_done pulses for three flushes", dones_seen));
     end
+
+    // Pulse the core reset between the two beats of a read response
+    send_many(4, group, 0);
+    found = 1'b0;
+    for (int cycles = 0; cycles < 200 && !found; cycles++) begin
+      @(negedge core_clock);
+      found = core_rsp_valid === 1'b1 && core_rsp_last === 1'b0;
+    end
+    if (found) begin
+      @(posedge clk_scan);
+      capture_pulse(1'b1);
+    end else begin
+      miss("no read response to pulse rst_core_n in");
+    end
+    wait_all(300, "a core reset pulse between the beats of a read response");
+
+    // Pulse the core reset while credits return after a controller stall
+    cmd_hold = 1'b1;
+    send_many(10, group, 0);
+    wait_cycles(10);
+    cmd_hold = 1'b0;
+    @(posedge clk_scan);
+    capture_pulse(1'b1);
+    wait_all(300, "a core reset pulse as the controller took commands again");
 
     // Check that every credit is back once the port is idle
     wait_cycles(20);
