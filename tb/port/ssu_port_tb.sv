@@ -363,8 +363,21 @@ module ssu_port_tb;
       if (core_rsp_valid && core_rsp_ready) begin
         take_response_beat();
       end
-    end else if (test_mode && {core_rsp_valid, core_req_credit, flush_done, flush_abort} !== 4'b0000) begin
-      miss("core-side valid, credit or flush result high during rst_core_n");
+    end else if (test_mode) begin
+      // Count what the pins show behind a low rst_core_n in test mode, where
+      // the top's credit counters and walker keep running
+      if (core_rsp_valid !== 1'b0) begin
+        miss("core_rsp_valid high during rst_core_n");
+      end
+      if (core_req_credit) begin
+        credits++;
+      end
+      if (flush_done) begin
+        take_flush_result(1'b0, cycle);
+      end
+      if (flush_abort) begin
+        take_flush_result(1'b1, cycle);
+      end
     end
   end
 
@@ -845,6 +858,9 @@ module ssu_port_tb;
     #(2.5 * period);
     rst_core_n = 1'b1;
     rst_stk_n = 1'b1;
+
+    // Return on a falling edge, where send expects to start a request
+    @(negedge core_clock);
   endtask
 
   // Reset pins pulsed in capture. The partition keeps its state, so every
