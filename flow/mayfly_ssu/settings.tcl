@@ -120,9 +120,14 @@ set partition_straps {
 }
 # Band along each partition's north edge that M6 and M7 straps keep off,
 # below and above the edge, where the top's wires come down to the
-# partition's pins
+# partition's pins and run along the strip over the partitions. At 4.32 um
+# below the edge, global routing of release-6's placement crowded most 8 to
+# 10 um below the north edges of u_port2 and u_port3 (17,872 tracks over
+# 115%), and detailed routing stalled at 3,000 violations, half of them on
+# M6, M7 and V6 there. At 10.8 um the crowded tracks fell to 12,048, and the
+# top's static drop stayed at 1.56% (top-route-6).
 set strap_gap_layers {M6 M7}
-set strap_gap_band {4.32 1.08}
+set strap_gap_band {10.8 1.08}
 
 # Static drop at the bumps
 # The kit's sheet and cut resistances, in ohms a square and a cut, as the
@@ -206,7 +211,10 @@ set clock_skew_limit 100
 # spread of about 37 ps the top can't change, and the 5% derates add about
 # 45 ps at the slow corner, so the top's own part is held to 30 ps rather
 # than the builder's default of a tenth of the period
-set clock_tree_options {-max_skew 30}
+# The top's clock nets get no non-default rule: the double spacing of the
+# trunks took 2,800 of the crowded tracks in the strip and over the
+# partitions' north bands (12,048 against 9,228 without it, top-route-6).
+set clock_tree_options {-max_skew 30 -apply_ndr none}
 set core_insertion_limit 600
 
 # Scan clock balance
