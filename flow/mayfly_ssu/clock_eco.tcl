@@ -42,25 +42,24 @@ set core_pin_delayed {}
 # Clock buffers on each partition's scan clock branch, in place of its delay
 # cells: partition, the branch driver's cell, and the buffers in the order
 # inserted in front of the driver, each inserted one nearest the driver, as
-# cell and count. The first choice of counts came from arrivals estimated on
-# release-1's placement and put the stack trees 3 to 12 ps later at FF than
-# the centre of each window (clock-eco-1); the drivers took that back. On the
-# partition with the NAND stack clock mux and the wider scan tree windows,
-# one or two BUFx12 fewer on u_port0, u_port1, u_port3 and u_port4 and one
-# more on u_port6 move each window's FF centre towards the stack trees' arrival
-# (rate-switch-3). That extra BUFx12 on u_port6 had been counted with the
-# clk_core buffer in front of that copy, which was then dropped, and its FF
-# window's centre lay 15.6 ps towards the core tree, u_port2's 14.9 ps
-# (top-signoff-5): each takes one BUFx12 fewer.
+# cell and count. Each BUFx12 adds about 12.6 ps at FF and 20.9 ps at SS at
+# the partition pin, each BUFx4 13.3 and 22.8 ps (clock-eco-1). The counts
+# centre each copy's shift hold window between its two trees, at FF first,
+# from the flat windows of release-6's trees (top-route-6): u_port0 and
+# u_port1 take three BUFx12 more, u_port2 and u_port4 one, u_port5 one BUFx4
+# in place of a BUFx12, u_port6 one BUFx4 fewer and u_port7 one BUFx12 fewer.
+# The windows of u_port6 and u_port7 are 7.6 and 6.7 ps wide at FF, and their
+# stack trees are 23.8 and 19.5 ps late at SS, which no count of these
+# buffers meets at both corners.
 set scan_branches {
-  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
-  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 8}
-  u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 6}
+  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 11}
+  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 11}
+  u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
   u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 9}
-  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 1}
-  u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 4 BUFx12_ASAP7_75t_L 8}
-  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 11 BUFx12_ASAP7_75t_L 1}
-  u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 3}
+  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
+  u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
+  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L 1}
+  u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
 }
 # The balance stage puts up to four delay cells on a branch
 set scan_delay_cells 4
