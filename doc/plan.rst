@@ -256,7 +256,12 @@ load from ICGx1 to ICGx5, which leave the list of cells that the layout may
 not use for the tree stage alone. No gated net is given to the tree
 builder as a tree of its own: such a net gets a tree that the builder does
 not balance against the rest, and on the first gated partition the 440
-gated nets put 150 ps of skew on the stack tree against 80. The gates'
+gated nets put 150 ps of skew on the stack tree against 80. A gate whose
+flops see more than a slew limit on the placement estimates at SS (55 ps in
+the partition, 40 ps at the top) is split in two by location, and the trees
+are then built again, up to three rounds, because the builder reaches each
+gate early by the delay of its flops' net and a split gate's net is faster.
+The gates'
 enables arrive one gate delay earlier than the flops' clock, so each enable
 path loses about one leaf stage (some 30 ps at SS) of its cycle; the clock
 gating checks are timed in every mode at SS and FF.
@@ -274,7 +279,10 @@ releases on the second edge. Flip-flops reset synchronously, apart from the
 synchronizers, because ASAP7's scan flops have no asynchronous reset. Only
 control state is reset. Every valid and ready output is also gated by its
 domain's raw reset, so that no port takes a transfer from the first instant of
-a reset.
+a reset, and the registers behind each handshake take the same gated signals,
+because in test mode they keep running behind a low reset pin. The credit,
+flush and request valid signals between the top and the partitions stay open
+in test mode, where the counters on both sides keep running.
 
 Each piece of state has one owning domain. The rate of port N is owned by
 that port's stack side and is reset to full rate by ``rst_stk_n_N`` alone,
@@ -453,9 +461,9 @@ M5    0.12 um every 5.4 um             the top's own rows, a via stack to the ra
 M5    0.216 um every 2.16 um           over each SRAM's M4 supply pins
 ===== ================================ =============================================
 
-M6 and M7 straps keep off a band along each partition's north edge, 4.32 um
+M6 and M7 straps keep off a band along each partition's north edge, 10.8 um
 below it and 1.08 um above, where the top's wires come down to the
-partition's pins. The M6 to M7 cuts stand 0.078 um apart and the M8 to M9
+partition's pins and run along the strip over the partitions. The M6 to M7 cuts stand 0.078 um apart and the M8 to M9
 cuts 0.114 um, as the kit's spacing rules need. The M5 straps over a 64 x 256
 SRAM land 915 two-cut arrays on its M4 pins, over the 256 x 64 SRAM 440 and
 over the register file 176.
