@@ -61,4 +61,8 @@ top-route-5   mayfly_ssu global route   -170     -4.49    -35.8 0 (GR)          
               (gated)    trials
 release-5     both       sign-off,      +10.7    0        +5.1  0 (GR)          0       PASS / FAIL        release-5.rst
                          hand-off
+top-route-6   mayfly_ssu detailed route +4.6     0        +8.1  0 (GR)          0       13 trials          top-route-6.rst
+              (mended)   trials
+release-6     both       sign-off,      +2.0     0        +8.0  0 (GR)          0       PASS / OPEN        release-6.rst
+                         hand-off
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============

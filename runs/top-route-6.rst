@@ -59,13 +59,21 @@ the netlist alone
 No non-default rule, incremental placement      GRT-0116       n/a        global routing failed
 leaving the netlist alone, rows kept
 Straps kept off 10.8 um below the north edges   12,048         0          not routed
-Same, with no non-default rule on the clock     9,228          0          chosen: see below
-nets
+Same, with no non-default rule on the clock     9,228          0          45 violations after 23
+nets                                                                      rounds, 0 after a second
+                                                                          call: chosen
 Same, with the channels' rows taken out         10,860         0          not routed
 =============================================== ============== ========== ===============================
 
 The flow now keeps the M6 and M7 straps off 10.8 um below each partition's
-north edge and gives the top's clock nets no non-default rule. The top's
+north edge and gives the top's clock nets no non-default rule. Its first
+detailed routing call fell from 20,903 violations to 276 in eight rounds
+and stopped after 23 with 45 over ``u_port2``, which extraction refused in
+the ECO stage (RCX-0577, 832 faults). A second call goes on from those wires
+and closed the route in about 150 s, so the stage now calls the router up
+to three times while its report lists a violation, as the ECO stages do.
+The routed ECOs then closed too, and the flow's last report read setup
++4.6 ps and hold +8.1 ps. The top's
 static drop in the flow's own check stayed at 1.56% of the supply (budget
 1.90%). Taking the rows out of the channels, which would also have kept
 gated flops away from their gates, left the placer fewer places near the
