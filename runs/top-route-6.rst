@@ -92,3 +92,35 @@ splits. The builder's own reading of the spread of ``clk_core`` over the
 top's registers and the partitions' clock pins, derates and the views'
 insertion included (its CTS-0928 line), went from 111.4 ps after the first
 build to 94.0 ps after the last, on this layout's placement.
+On the routed layout, flat timing of both levels (``make clk-core-skew``,
+release-6) read 122.0 ps at SS against release-5's 145.9, and 81.9 ps at
+FF. Insertion rose from 483.0 to 562.3 ps at SS (limit 600), because the
+clock nets lost their non-default rule, and the derates' share of the skew
+rose with it.
+
+Scan clock branches
+-------------------
+
+The first routed layout (the chosen trial's detailed routing continued in
+a scratch folder, with its routed ECOs at 6 threads) read shift hold windows
+(``make scan-windows``) with release-5's branch counts of -25.8 ps at FF in
+``u_port0`` and -23.8 ps at SS in ``u_port6``. The counts set from those
+windows (``flow/mayfly_ssu/clock_eco.tcl``) gave, on the flow's own layout:
+
+========= ===================== ===================== ============
+Copy      SS, stack to core /   FF, stack to core /   FF window
+          core to stack, ps     core to stack, ps     ps
+========= ===================== ===================== ============
+u_port0   70.8 / 37.4           14.0 / 17.1           31.1
+u_port1   91.3 / 10.5           22.7 / 6.0            28.7
+u_port2   71.7 / 17.4           6.6 / 14.2            20.8
+u_port3   58.7 / 32.0           3.1 / 18.1            21.2
+u_port4   72.8 / 17.3           4.7 / 16.5            21.1
+u_port5   67.0 / 4.6            0.9 / 8.2             9.1
+u_port6   68.8 / 1.7            -1.9 / 11.1           9.2
+u_port7   67.0 / 3.3            0.4 / 7.7             8.1
+========= ===================== ===================== ============
+
+``u_port6`` needs its stack tree later at FF and earlier at SS, which no
+clock buffer gives; flat timing read -2.2 ps at SS and -1.9 ps at FF there
+(release-6).
