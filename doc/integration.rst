@@ -9,13 +9,11 @@ gives what you need to place, power, clock, constrain and test the block.
 Ports and their protocols are specified in the Mayfly-SSU interface, and the
 sizes and margins are derived in the Mayfly-SSU design plan.
 
-The hand-off is release 1.4 (run release-5), a new layout of both levels in
-release 1.2's outline, pins and power grid. Its power figures below are
-release-5's. The other layout figures in this guide (pin positions, the
-grid's drop, clock skew and insertion, and flat timing) come from run
-release-3, release 1.2's layout, and have not been read again on release 1.4's
-layout in this guide; the release-5 record gives that layout's sign-off and
-own check figures.
+The hand-off is release 1.5 (run release-6), a new layout of both levels in
+release 1.2's outline. Every layout figure in this guide (pin positions,
+power, the grid's drop, clock skew and insertion, flat timing and the scan
+chains) is release-6's, read from that run's final layouts, sign-off
+reports, own checks and hand-off clock reports, and each names the run.
 
 Outline and abutment
 --------------------
@@ -23,7 +21,7 @@ Outline and abutment
 The block is an L inside a bounding box of 488.160 x 266.760 um. The notch
 at the northeast, 418.176 x 103.680 um, is left for the column router, which
 abuts the block along the notch's west and south edges. The outline's
-corners, from the southwest corner of the box (release-3):
+corners, from the southwest corner of the box (release-6):
 
 ================= ===================== ==========================================
 Corner            Position (um)         Note
@@ -40,7 +38,7 @@ The south leg, 488.160 x 163.080 um, holds the eight partitions from west to
 east in stack order, each 57.456 x 143.100 um, under a strip of the top's
 logic. The northwest leg, 69.984 x 103.680 um, holds the SRAMs and the
 fabric-side logic. The block routes signals on M2 to M7 and its power grid
-on M8 and M9 over the whole outline (release-3), so keep your own wires out
+on M8 and M9 over the whole outline (release-6), so keep your own wires out
 of the outline on every layer.
 
 Each pin on a notch edge sits on a track of its layer and stands 0.096 um
@@ -50,7 +48,7 @@ Reach the pin from the column router across that gap on the pin's own layer.
 Pins
 ----
 
-Pin positions are those of the release-3 layout.
+Pin positions are those of the release-6 layout.
 
 =================== ============================================ ======== ============================================
 Edge                Pins                                         Layers   Position
@@ -63,7 +61,7 @@ Notch west          ``fab_req_*`` (346)                          M4, M6   x = 69
 Notch south         ``fab_rsp_*`` (272)                          M5, M7   y = 162.888 um, x = 72.0 to 189.5 um
 Inner corner        ``clk_core`` on the notch's south edge,      M5, M4   ``clk_core`` at x = 71.004 um,
                     ``rst_core_n`` on its west edge                       ``rst_core_n`` at y = 164.076 um
-West                ``reg_*``, ``clk_reg``, ``rst_reg_n``,       M4, M6   x = 0, y = 133.3 to 174.2 um
+West                ``reg_*``, ``clk_reg``, ``rst_reg_n``,       M4, M6   x = 0, y = 133.3 to 173.9 um
                     ``clk_scan``, ``scan_en``, ``test_mode``,
                     ``scan_in[20:0]``, ``scan_out[20:0]`` (130)
 Over the outline    ``VDD``, ``VSS``                             M9       on the M9 straps, fed as under Power
@@ -86,8 +84,8 @@ gates take 5.88 mW (release-5).
 
 The static drop limit is 3% of the supply (21 mV) on each rail. It is shared
 as 1.0% inside a partition and 2.0% in the top's grid, because the two drops
-add. Each partition's own drop is 0.18% on ``VDD`` and 0.22% on ``VSS``
-(release-3).
+add. Each partition's own drop is 0.30% on ``VDD`` and 0.29% on ``VSS``
+(release-6).
 
 Each rail's bumps stand 50 um apart in x and y, the two rails 25 um apart
 in y, starting at x = 10 um and y = 8 um (``VDD``) or 33 um (``VSS``). Each
@@ -290,14 +288,14 @@ given in the Mayfly-SSU interface, section Scan and test.
 ================================= ======================= =============== ================ =================
 Chain (``scan_in``/``scan_out``)  Logic                   Tree            Flops a chain    Output inverted
 ================================= ======================= =============== ================ =================
-``2N`` (N = 0 to 7)               core side of port N     ``clk_core``    6,830            no
-``2N+1`` (N = 0 to 7)             stack side of port N    stack tree      1,302            no
-``16`` to ``19``                  top's core logic        ``clk_core``    1,849            yes
-``20``                            register block          ``clk_reg``     147              yes
+``2N`` (N = 0 to 7)               core side of port N     ``clk_core``    6,836            no
+``2N+1`` (N = 0 to 7)             stack side of port N    stack tree      1,304            no
+``16`` to ``19``                  top's core logic        ``clk_core``    1,853            yes
+``20``                            register block          ``clk_reg``     134              no
 ================================= ======================= =============== ================ =================
 
 Chain lengths are those of the scan stitch reports of both levels
-(release-3). A full load takes 6,830 ``clk_scan`` cycles, 68.3 us at 10 ns.
+(release-6). A full load takes 6,836 ``clk_scan`` cycles, 68.4 us at 10 ns.
 The shift simulation of the routed top passed on all 21 chains with 7,342
 shift cycles (release-3).
 
@@ -310,7 +308,7 @@ and the per-mode clock skew and insertion reports into
 ``build/handoff/mayfly_ssu/clock_reports`` (run ``make signoff`` first: the
 reports are timed flat on the sign-off folders, which must have signed off
 the layout handed off). The Clocks section gives their figures for
-release-3.
+release-6.
 Corners are slow, typical and fast, and modes are ``func_full``,
 ``func_reduced`` and ``scan_shift``.
 
@@ -334,15 +332,20 @@ Revision 2
 
 Revision 2 of the block reports the reason of the last refused ``RETIRE``
 write in ``WALK_STATUS[4:3]`` and reads ``ID`` as ``0x4D53_0002``, as the
-Mayfly-SSU interface gives in its sections Registers and Resets. It comes as
-a functional ECO of release 1.2's routed top, ``mayfly_ssu_eco``, whose
-views ``make handoff`` writes into ``build/handoff/mayfly_ssu_eco`` beside
-release 1.2's. The views are named ``mayfly_ssu_eco`` and hold the cell
-``mayfly_ssu``, so you can swap them for release 1.2's without touching the
-instance. The ECO'd top keeps release 1.2's outline, pins, power grid,
-partitions and SRAMs, and every cell of release 1.2 stays where it was
-(frozen check, release-4). The partition is unchanged: take its views as they
-are.
+Mayfly-SSU interface gives in its sections Registers and Resets. Release 1.5
+is built from revision 2's sources, so the hand-off already holds it.
+
+Release 1.3 gave revision 2 as a functional ECO of release 1.2's routed top,
+``mayfly_ssu_eco``. Its views are not part of the hand-off, and ``make
+handoff`` no longer writes them. You rebuild them at tag ``v1.3`` with
+``make layout-eco``, ``make signoff-eco`` and ``make handoff-eco``, which
+write them into ``build/handoff/mayfly_ssu_eco``. The views are named
+``mayfly_ssu_eco`` and hold the cell ``mayfly_ssu``, so you can swap them
+for release 1.2's without touching the instance. The ECO'd top keeps
+release 1.2's outline, pins, power grid, partitions and SRAMs, and every
+cell of release 1.2 stays where it was (frozen check, release-4). Its
+partition is release 1.2's, unchanged, so take that partition's views with
+it.
 
 ================================= ===========================================================
 What changed                      Revision 2 against release 1.2
@@ -357,11 +360,11 @@ Views                             ``mayfly_ssu_eco.gds``, ``.lef``, ``.v``, and 
                                   SPEF of each corner and an SDC of each mode, as for the top
 ================================= ===========================================================
 
-A full scan load still takes 6,830 ``clk_scan`` cycles, since the
-partitions' core chains stay the longest. The pins and the constraints
-above hold for the ECO'd top as for release 1.2. The hand-off's clock
-reports are those of release 1.2; the ECO'd top's clocks were timed by its
-sign-off and by flat timing of both levels, not reported apart.
+On the ECO'd top a full scan load still takes 6,830 ``clk_scan`` cycles,
+since release 1.2's partition core chains stay the longest. The figures in
+the other sections of this guide are release 1.5's and do not describe the
+ECO'd top. Its clocks were timed by its sign-off and by flat timing of both
+levels, and not reported apart.
 
 Not signed off
 --------------
