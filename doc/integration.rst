@@ -76,11 +76,11 @@ Power
 
 The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Feed each
 rail on M9 from points about 50 um apart, as under a bump array. The block
-draws 109.51 mW in the sign-off power check at 0.7 V (release-5), which is
-156 mA on each rail. Of this, the eight partitions draw 55.75 mW, the four
+draws 109.86 mW in the sign-off power check at 0.7 V (release-6), which is
+157 mA on each rail. Of this, the eight partitions draw 55.65 mW, the four
 SRAMs 24.48 mW (13.98 mW from their views and 10.5 mW that the sign-off adds)
-and the top's other cells 29.28 mW, of which its clock network and clock
-gates take 5.88 mW (release-5).
+and the top's other cells 29.73 mW, of which its clock network and clock
+gates take 6.24 mW (release-6).
 
 The static drop limit is 3% of the supply (21 mV) on each rail. It is shared
 as 1.0% inside a partition and 2.0% in the top's grid, because the two drops
@@ -93,18 +93,18 @@ bump's pad is 16 um wide and ties the M9 straps of its rail under it; the
 sign-off configuration lists the feed points, which the top's drop stage
 writes and checks. The grid's sizes are derived in the plan's power section.
 
-================================================= ================ =================
-Top grid (release-3)                              ``VDD``          ``VSS``
-================================================= ================ =================
-Bumps, feed points on M9                          36, 102          34, 91
-M8 and M9 straps, width and pitch                 1.6 um, 5.4 um   1.6 um, 5.4 um
+================================================= ================== =================
+Top grid (release-6)                              ``VDD``            ``VSS``
+================================================= ================== =================
+Bumps, feed points on M9                          36, 102            34, 91
+M8 and M9 straps, width and pitch                 1.6 um, 5.4 um     1.6 um, 5.4 um
 M6 and M7 straps over each partition              0.288 um, 2.7 um and 5.4 um
-Worst static drop in the top's grid (limit 2.0%)  1.65%            1.69%
-Place of the worst drop                           ``u_port2``,     header SRAM of
-                                                  middle row       ``u_hold_buffer``
-                                                  (153.3, 73.7 um) (45.2, 223.3 um)
-Both levels added (limit 3.0%)                    1.83%            1.91%
-================================================= ================ =================
+Worst static drop in the top's grid (limit 2.0%)  1.35%              1.63%
+Place of the worst drop                           top's strip above  header SRAM of
+                                                  ``u_port2``        ``u_hold_buffer``
+                                                  (167.2, 146.1 um)  (45.2, 223.3 um)
+Both levels added (limit 3.0%)                    1.83%              1.91%
+================================================= ================== =================
 
 The sign-off feeds each partition's current into its M5 supply straps at the
 partition's middle row; the top's M6 and M7 straps over the partitions are
@@ -220,7 +220,7 @@ Reset               Domain              Release                                 
 
 A core reset alone takes 288 or 289 of those edges, and power-on takes
 284 to 288. The other release times and the hold times are those of the
-Mayfly-SSU interface, section Resets; release-3 did not measure them.
+Mayfly-SSU interface, section Resets.
 
 At power-on, assert ``rst_core_n`` and ``rst_reg_n`` together. The slice then
 starts with no stack retired. Each of the two domains reloads the retirement
@@ -234,7 +234,7 @@ interface, section Resets.
 Inside the block each raw reset reaches its loads within one period of the
 fastest clock that it reaches: 1,000 ps for ``rst_core_n`` and ``rst_stk_n_N``,
 5,000 ps for ``rst_reg_n``, and one stack period from ``rst_stk_n_N`` to the
-stack outputs that it gates. These bounds are met in release-3's sign-off
+stack outputs that it gates. These bounds are met in release-6's sign-off
 at every corner and ask nothing of you.
 
 Port budgets
@@ -244,7 +244,7 @@ The budgets below are the time that your side may take, outside the block,
 within one period of the named clock. For an input it runs from the
 reference edge to the block pin, and for an output from the block pin to the
 setup of your capturing flop. Every input may change right at the reference
-edge, and every output holds until after it (minimum delays of 0). Release-3
+edge, and every output holds until after it (minimum delays of 0). Release-6
 was signed off with these budgets at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, setup uncertainty of 3% of the period and hold uncertainty of
 10 ps.
