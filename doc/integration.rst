@@ -193,7 +193,11 @@ than the top's core tree, mean to mean, and the partitions' stack trees
 46 to 118 ps later, each stack tree placed by the scan clock branch in
 front of its partition so that the crossings between that partition's two
 trees keep hold at both corners. Shift setup and hold pass at the top's
-sign-off and in flat timing of both levels (release-3).
+sign-off (release-6). Flat timing of both levels (release-6, flat timing
+check) passes every functional session, and misses shift hold inside
+``u_port6`` by 2.2 ps at SS (``u_wr_fifo`` on the core tree to ``u_stack``)
+and 1.9 ps at FF (``u_rd_fifo`` on the stack tree to its Gray code
+synchronizer on the core tree).
 
 Resets
 ------
@@ -296,8 +300,8 @@ Chain (``scan_in``/``scan_out``)  Logic                   Tree            Flops 
 
 Chain lengths are those of the scan stitch reports of both levels
 (release-6). A full load takes 6,836 ``clk_scan`` cycles, 68.4 us at 10 ns.
-The shift simulation of the routed top passed on all 21 chains with 7,342
-shift cycles (release-3).
+The shift simulation of the routed top passed on all 21 chains with 7,348
+shift cycles (release-6).
 
 Views
 -----
@@ -369,17 +373,22 @@ levels, and not reported apart.
 Not signed off
 --------------
 
-Release 1.3 (release-4) hands off release 1.2's layout and the ECO'd top of
-revision 2. The partition ends in SIGNOFF PASS, and both tops in SIGNOFF
-OPEN; every other item of their sign-off passes, and so does every check of
-the project's own that ran on them. ``signoff/pending`` keeps the list.
+In release 1.5 (release-6) the partition ends in SIGNOFF PASS and the top in
+SIGNOFF FAIL. Every item that judges the top's layout passes except the
+port buffers of the stack pins. The two failed items are rows of
+``signoff/pending`` for a clock slew fault and a V1 spacing fault of the
+previous layout, which match no fault in this one, and the sign-off fails a
+row that matches nothing. ``signoff/pending`` keeps the list, together with
+the misses of the project's own checks.
 
 ==================================== ===================================================================
-Item                                 State in release 1.3
+Item                                 State in release 1.5
 ==================================== ===================================================================
-Port buffers of the stack pins,      not judged by sign-off, because the stack pins run straight to the
-both tops                            partitions (a ``tool:`` row), and passed by the project's own check
-                                     through the partition's sign-off of the same layout
-Nets rerouted by the ECO             129 against the 108 whose pins the patch changes, because the
-                                     router moved neighbouring wires; the ECO'd top's other goals pass
+Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
+                                     partitions (a ``tool:`` row)
+Clock slew and V1 spacing rows       failed as rows that match nothing: the worst clock slew reads
+                                     51.5 ps at TT against 60, and the DRC deck, which ran on 265 of the
+                                     die's 1,323 windows, found no V1 spacing fault
+Shift hold, flat timing              -2.2 ps at SS and -1.9 ps at FF, inside ``u_port6`` (see Clocks)
+``clk_core`` skew across both levels 122.0 ps at SS against 100 (see Clocks)
 ==================================== ===================================================================
