@@ -103,7 +103,7 @@ Worst static drop in the top's grid (limit 2.0%)  1.35%              1.63%
 Place of the worst drop                           top's strip above  header SRAM of
                                                   ``u_port2``        ``u_hold_buffer``
                                                   (167.2, 146.1 um)  (45.2, 223.3 um)
-Both levels added (limit 3.0%)                    1.83%              1.91%
+Both levels added (limit 3.0%)                    1.65%              1.92%
 ================================================= ================== =================
 
 The sign-off feeds each partition's current into its M5 supply straps at the
