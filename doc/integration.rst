@@ -98,7 +98,7 @@ Top grid (release-6)                              ``VDD``            ``VSS``
 ================================================= ================== =================
 Bumps, feed points on M9                          36, 102            34, 91
 M8 and M9 straps, width and pitch                 1.6 um, 5.4 um     1.6 um, 5.4 um
-M6 and M7 straps over each partition              0.288 um, 2.7 um and 5.4 um
+M6 and M7 straps over each partition              0.288 um, 2.7 um   and 5.4 um
 Worst static drop in the top's grid (limit 2.0%)  1.35%              1.63%
 Place of the worst drop                           top's strip above  header SRAM of
                                                   ``u_port2``        ``u_hold_buffer``
@@ -139,24 +139,25 @@ the block's clock pin, with the 5% late derate. Skew is that less the
 earliest arrival with the 5% early derate, over every sink of the tree. Mean
 is the average, over the sinks, of the arrival midway between early and
 late. All figures are in ps at the slow (SS) and fast (FF) corners, from
-the hand-off's clock reports of release-3, timed flat on both routed levels
+the hand-off's clock reports of release-6, timed flat on both routed levels
 with their extracted wires.
 
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
 Mode             Clock and sinks                  Pins       Insertion Skew  Insertion Skew  Limits:         Result
                                                              SS        SS    FF        FF    skew, insertion
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
-``func_full``    ``clk_core`` over the top, the   62,178     455.0     88.1  295.3     73.5  100, 600        pass
-                 SRAMs and the core side of
+``func_full``    ``clk_core`` over the top, the   62,146     562.3     122.0 362.9     81.9  100, 600        skew over
+                 SRAMs and the core side of                                                                  at SS
                  every partition
-``func_full``    ``clk_stk_full_N``, stack tree   1,314 each 285.6     60.2  173.0     37.1  80, 350         pass
+``func_full``    ``clk_stk_full_N``, stack tree   1,308 each 297.5     68.5  177.4     40.3  80, 350         pass
                  of port N, worst of the eight
-``func_full``    ``clk_reg``, register block      191        101.3     19.3  59.9      11.9  none            reported
-``func_reduced`` ``clk_core``                     62,178     455.0     88.1  295.3     73.5  100, 600        pass
-``func_reduced`` ``clk_stk_red_N``, worst of      1,314 each 292.0     59.5  176.5     36.4  80, 350         pass
+``func_full``    ``clk_reg``, register block      178        148.0     23.0  85.7      14.0  none            reported
+``func_reduced`` ``clk_core``                     62,146     562.3     122.0 362.9     81.9  100, 600        skew over
+                                                                                                             at SS
+``func_reduced`` ``clk_stk_red_N``, worst of      1,308 each 301.7     67.5  180.0     39.5  80, 350         pass
                  the eight
-``func_reduced`` ``clk_reg``                      191        101.3     19.3  59.9      11.9  none            reported
-``scan_shift``   ``clk_scan``, every tree         72,881     851.0     319.3 546.0     217.3 100             reported,
+``func_reduced`` ``clk_reg``                      178        148.0     23.0  85.7      14.0  none            reported
+``scan_shift``   ``clk_scan``, every tree         72,788     1,077.0   337.2 665.8     222.4 100             reported,
                                                                                                              over
 ================ ================================ ========== ========= ===== ========= ===== =============== =========
 
@@ -168,36 +169,38 @@ the rate and test muxes.
 Stack budgets count from the stack clock's edge at the block pin, so you
 need not balance the stack clocks against anything inside. Fabric and
 register budgets count from the mean arrival at the top's own registers,
-about 402 ps at SS and 247 ps at FF for ``clk_core``, and 92 ps and 54 ps for
-``clk_reg`` (release-3). Deliver ``clk_core`` to the column router's
-flops about that much later than to the ``clk_core`` pin, and ``clk_reg``
-likewise, or take the difference from the budgets below.
+about 501 ps at SS and 317 ps at FF for ``clk_core``, and 136 ps and 79 ps
+for ``clk_reg`` (release-6, hand-off clock reports). Deliver ``clk_core`` to
+the column router's flops about that much later than to the ``clk_core``
+pin, and ``clk_reg`` likewise, or take the difference from the budgets
+below.
 
-In ``scan_shift`` every tree runs on ``clk_scan`` (release-3, hand-off
+In ``scan_shift`` every tree runs on ``clk_scan`` (release-6, hand-off
 clock report):
 
-=========================== ============ ============= ============= ============= ============= ============= =============
-Tree                        Pins         SS earliest   SS mean       SS latest     FF earliest   FF mean       FF latest
-=========================== ============ ============= ============= ============= ============= ============= =============
-Top core logic              7,406        619.0         671.5         728.8         392.9         429.7         474.4
-Register block              191          531.7         576.3         620.9         328.8         355.4         381.9
-SRAMs                       4            619.6         665.6         712.8         394.4         422.9         452.4
-Core side of a partition    6,846 each   620.7 - 638.3 671.6 - 690.2 722.4 - 742.0 399.6 - 419.2 433.9 - 455.1 467.3 - 490.1
-Stack side of a partition   1,314 each   684.0 - 730.2 740.8 - 790.0 798.8 - 851.0 437.9 - 466.3 475.4 - 505.7 513.7 - 546.0
-=========================== ============ ============= ============= ============= ============= ============= =============
+=========================== ============ ============= ============= ================= ============= ============= =============
+Tree                        Pins         SS earliest   SS mean       SS latest         FF earliest   FF mean       FF latest
+=========================== ============ ============= ============= ================= ============= ============= =============
+Top core logic              7,422        804.9         881.6         966.1             510.9         561.4         622.1
+Register block              178          739.8         796.8         854.2             443.4         476.5         509.8
+SRAMs                       4            807.5         864.6         922.4             514.5         550.6         587.2
+Core side of a partition    6,840 each   798.6 - 807.9 866.7 - 876.5 936.3 - 946.6     513.8 - 519.5 558.0 - 564.0 604.1 - 610.4
+Stack side of a partition   1,308 each   899.1 - 920.7 975.1 - 998.3 1,052.2 - 1,077.0 552.5 - 569.3 598.2 - 616.8 645.5 - 665.8
+=========================== ============ ============= ============= ================= ============= ============= =============
 
 A range gives the lowest and highest figure of the eight partitions.
 
-The register tree gets ``clk_scan`` about 95 ps (SS) and 74 ps (FF) earlier
-than the top's core tree, mean to mean, and the partitions' stack trees
-46 to 118 ps later, each stack tree placed by the scan clock branch in
-front of its partition so that the crossings between that partition's two
-trees keep hold at both corners. Shift setup and hold pass at the top's
-sign-off (release-6). Flat timing of both levels (release-6, flat timing
-check) passes every functional session, and misses shift hold inside
-``u_port6`` by 2.2 ps at SS (``u_wr_fifo`` on the core tree to ``u_stack``)
-and 1.9 ps at FF (``u_rd_fifo`` on the stack tree to its Gray code
-synchronizer on the core tree).
+The register tree gets ``clk_scan`` about 85 ps earlier than the top's core
+tree at both corners, mean to mean, and each partition's stack tree gets it
+39 to 127 ps later than that partition's core tree. The scan clock branch
+in front of each partition sets that delay, to keep hold at both corners on
+the crossings between the partition's two trees.
+
+Shift setup and hold pass at the top's sign-off (release-6). Flat timing of
+both levels (release-6, flat timing check) passes every functional session
+and misses shift hold inside ``u_port6``, by 2.2 ps at SS (``u_wr_fifo`` on
+the core tree to ``u_stack``) and by 1.9 ps at FF (``u_rd_fifo`` on the
+stack tree to its Gray code synchronizer on the core tree).
 
 Resets
 ------
