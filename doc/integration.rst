@@ -378,11 +378,11 @@ Not signed off
 
 In release 1.5 (release-6) the partition ends in SIGNOFF PASS and the top in
 SIGNOFF FAIL. Every item that judges the top's layout passes except the
-port buffers of the stack pins. The two failed items are rows of
-``signoff/pending`` for a clock slew fault and a V1 spacing fault of the
-previous layout, which match no fault in this one, and the sign-off fails a
-row that matches nothing. ``signoff/pending`` keeps the list, together with
-the misses of the project's own checks.
+port buffers of the stack pins. The two failed items are the rows of
+``signoff/pending`` kept for a clock slew fault and a V1 spacing fault of
+release 1.4's layout. Neither fault is in this layout, and the sign-off
+fails a row that matches nothing. The last two rows below are misses of the
+project's own checks on release-6.
 
 ==================================== ===================================================================
 Item                                 State in release 1.5
