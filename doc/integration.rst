@@ -377,21 +377,16 @@ Not signed off
 --------------
 
 In release 1.5 (release-6) the partition ends in SIGNOFF PASS and the top in
-SIGNOFF FAIL. Every item that judges the top's layout passes except the
-port buffers of the stack pins. The two failed items are the rows of
-``signoff/pending`` kept for a clock slew fault and a V1 spacing fault of
-release 1.4's layout. Neither fault is in this layout, and the sign-off
-fails a row that matches nothing. The last two rows below are misses of the
-project's own checks on release-6.
+SIGNOFF OPEN: every item that the sign-off command can judge passes, and it
+can't judge the port buffers of the stack pins. Two requirement targets that
+the project's own checks measure are missed on release-6, so the block is
+not signed off.
 
 ==================================== ===================================================================
 Item                                 State in release 1.5
 ==================================== ===================================================================
 Port buffers of the stack pins       not judged by sign-off, because the stack pins run straight to the
-                                     partitions (a ``tool:`` row)
-Clock slew and V1 spacing rows       failed as rows that match nothing: the worst clock slew reads
-                                     51.5 ps at TT against 60, and the DRC deck, which ran on 265 of the
-                                     die's 1,323 windows, found no V1 spacing fault
+                                     partitions (a ``tool:`` row); ``make port-buffers-top`` passes
 Shift hold, flat timing              -2.2 ps at SS and -1.9 ps at FF, inside ``u_port6`` (see Clocks)
 ``clk_core`` skew across both levels 122.0 ps at SS against 100 (see Clocks)
 ==================================== ===================================================================

@@ -141,7 +141,17 @@ cause.
 Hand-off
 --------
 
-See the end of this record for ``make handoff``.
+``make handoff-port handoff-top`` built the twelve views of each level
+after the first top sign-off, and ``make handoff`` (09:10 to 09:18 UTC,
+exit status 0) compared each mode's standalone SDC with the committed one
+(all six passed) and wrote the clock reports from the release's sign-off
+folders::
+
+  sdc compare mayfly_ssu func_full: passed, 69 group slacks equal, 4 readings without a warning
+  CLOCK REPORTS HANDED OFF (6 reports, 2 over a limit) in build/handoff/mayfly_ssu/clock_reports
+
+The two reports over a limit are the ``clk_core`` skew of both functional
+modes, 122.0 ps at SS.
 
 What failed or went unchecked
 -----------------------------
@@ -151,6 +161,10 @@ What failed or went unchecked
   ``signoff/pending``.
 - The partition's sign-off ran at ``c01ef2a``; its layout is the one of the
   release commit.
+- The sign-off's DRC deck ran on a sample of each die's windows, 265 of the
+  top's 1,323 and 36 of the partition's 90, with the command's default
+  seed; the rest were not checked in this release. The V1 fault of
+  release-5 lay in a window that this sample may not hold.
 - The own checks ran on the first of the top's two sign-off folders, which
   hold the same layout, extraction and figures; the recorded run is the
   second.
