@@ -153,6 +153,15 @@ folders::
 The two reports over a limit are the ``clk_core`` skew of both functional
 modes, 122.0 ps at SS.
 
+CI
+--
+
+A clean-clone trial of ``.ci/run`` with an empty home at ``562a3b5``, the
+commit of the recorded top sign-off, passed 15 of 15 steps in about 15
+minutes (09:10 to 09:25 UTC). The commits after it change documents, run
+records, the README's pictures and the text of the own checks' rows in
+``signoff/pending``; ``make bench`` passed on the last of them.
+
 What failed or went unchecked
 -----------------------------
 
