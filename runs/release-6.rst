@@ -172,8 +172,10 @@ What failed or went unchecked
   release commit.
 - The sign-off's DRC deck ran on a sample of each die's windows, 265 of the
   top's 1,323 and 36 of the partition's 90, with the command's default
-  seed; the rest were not checked in this release. The V1 fault of
-  release-5 lay in a window that this sample may not hold.
+  seed. A further ``--only drc`` run of the top with ``--seed 7`` (09:19 to
+  09:37 UTC) drew another 265 windows and passed too; the rest of the die
+  was not checked, and the V1 fault of release-5 lay in a window that these
+  samples may not hold.
 - The own checks ran on the first of the top's two sign-off folders, which
   hold the same layout, extraction and figures; the recorded run is the
   second.
