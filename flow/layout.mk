@@ -188,7 +188,9 @@ $(LAYOUT)/%/placed.png: $(LAYOUT)/%/6_detail_place.odb scripts/layout_picture.tc
 	  openroad -no_splash -threads $(PNR_THREADS) -exit scripts/layout_picture.tcl
 
 # Hold and repair buffers of each final layout against the bounds in the
-# level's settings. It can be seen to fail with BUFFER_COUNT_ARGS=--hold-limit=10.
+# level's settings, and its SLVT share of the logic cells against 32%. It
+# can be seen to fail with BUFFER_COUNT_ARGS=--hold-limit=10, or with
+# --slvt-limit=0.01.
 BUFFER_COUNT_ARGS ?=
 
 $(LAYOUT)/%/buffer_count.txt: $(LAYOUT)/%/final.odb scripts/count_buffers.py flow/%/settings.tcl FORCE_BUFFER_COUNT

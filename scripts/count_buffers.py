@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold and repair buffer count of a layout"""
+"""Hold and repair buffer count, and SLVT share, of a layout"""
 
 import argparse
 import re
@@ -13,11 +13,21 @@ CLASSES = {
     "repair": re.compile(r"(rebuffer|max_length|load_slew)\d+$"),
 }
 
+# Physical cells, which the SLVT share leaves out, by master
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SLVT = re.compile(r"_ASAP7_75t_SL$")
+# SLVT cells are at most 32% of each level's instances (plan, Floorplan),
+# counted here over the logic cells of the routed layout
+SLVT_LIMIT = 0.32
+
 
 def count_instances(def_file):
-    """Count the components of a DEF by class, and all of them."""
+    """Count the components of a DEF by class, all of them, the logic cells
+    (neither fill nor tap) and the SLVT logic cells."""
     counts = {name: 0 for name in CLASSES}
     total = 0
+    logic = 0
+    slvt = 0
     inside = False
     with open(def_file) as handle:
         for line in handle:
@@ -32,12 +42,18 @@ def count_instances(def_file):
             if not match:
                 continue
             total += 1
+            if not PHYSICAL.match(match.group(2)):
+                logic += 1
+                if SLVT.search(match.group(2)):
+                    slvt += 1
             for name, pattern in CLASSES.items():
                 if pattern.match(match.group(1)):
                     counts[name] += 1
     if not inside:
         raise SystemExit(f"buffer count: {def_file} has no COMPONENTS section")
-    return counts, total
+    if logic == 0:
+        raise SystemExit(f"buffer count: {def_file} has no logic cells")
+    return counts, total, logic, slvt
 
 
 def main():
@@ -47,6 +63,7 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--hold-limit", type=int, help="overrides the settings' limit")
     parser.add_argument("--repair-limit", type=int, help="overrides the settings' limit")
+    parser.add_argument("--slvt-limit", type=float, help=f"a share, in place of {SLVT_LIMIT}")
     args = parser.parse_args()
 
     # Read the limits
@@ -56,10 +73,12 @@ def main():
         "repair": args.repair_limit if args.repair_limit is not None else settings.get("repair_buffer_limit"),
     }
 
+    slvt_limit = args.slvt_limit if args.slvt_limit is not None else SLVT_LIMIT
+
     # Count and judge
     print(f"buffer count: {args.level}, {args.def_file}")
-    counts, total = count_instances(args.def_file)
-    print(f"  {total} components")
+    counts, total, logic, slvt = count_instances(args.def_file)
+    print(f"  {total} components, {logic} logic cells (neither fill nor tap)")
     failed = False
     for name, count in counts.items():
         limit = limits[name]
@@ -69,6 +88,11 @@ def main():
         passed = count <= int(limit)
         failed |= not passed
         print(f"{'PASS' if passed else 'FAIL'} {name} buffers: {count} against at most {int(limit)}")
+    share = slvt / logic
+    passed = share <= float(slvt_limit)
+    failed |= not passed
+    print(f"{'PASS' if passed else 'FAIL'} SLVT share: {100 * share:.2f}% ({slvt} of {logic} logic cells)"
+          f" against at most {100 * float(slvt_limit):.0f}%")
     print("BUFFER COUNT FAIL" if failed else "BUFFER COUNT PASS")
     return 1 if failed else 0
 
