@@ -22,10 +22,15 @@ set_clock_uncertainty -setup 300 [get_clocks {clk_scan clk_scan_core}]
 set_clock_uncertainty -hold 10 [all_clocks]
 # In shift the stack trees take the scan clock at clk_scan and the core tree
 # at clk_core, behind the top's core tree, so the crossings between the two
-# trees see a skew between those pins that the partition can't know. Repair
-# their hold with 10 ps more in each direction, the skew that the top's scan
-# balance holds those pins to.
-set_clock_uncertainty -hold 20 -from [get_clocks clk_scan] -to [get_clocks clk_scan_core]
+# trees see a skew between those pins that the partition can't know. The
+# top's scan branch to clk_scan is a chain of small clock buffers, whose
+# delay roughly halves from the slow corner to the fast one, while the core
+# tree ahead of clk_core, large buffers on long wires, loses about a third:
+# a branch set for the slow corner brings clk_scan early at the fast one.
+# Repair the hold of crossings from the stack trees to the core tree with
+# 50 ps more, so that the top can set each branch for the slow corner and
+# keep the fast one; the other way keeps 10 ps more.
+set_clock_uncertainty -hold 60 -from [get_clocks clk_scan] -to [get_clocks clk_scan_core]
 set_clock_uncertainty -hold 20 -from [get_clocks clk_scan_core] -to [get_clocks clk_scan]
 
 # Variation
