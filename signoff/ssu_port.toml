@@ -163,7 +163,7 @@ reason = "branch enables of the glitch-free rate mux, each synchronized into its
 [[extra_bench]]
 top = "ssu_port_tb"
 files = ["tb/port/ssu_port_tb.sv"]
-plusargs = ["+test=drain", "+test=stack_reset", "+test=flush_abort", "+test=capture_pulses"]
+plusargs = ["+test=drain", "+test=stack_reset,reset_release", "+test=flush_abort", "+test=capture_pulses"]
 
 # Area and power of release 1.4 (design plan, Area and power of release 1.4)
 [[goal]]

@@ -833,6 +833,123 @@ module ssu_port_tb;
     end
   endtask
 
+  // No handshake output of the core side may be high at the first or second
+  // core edge after rst_core_n rises
+  function automatic void check_core_quiet(int edge_number);
+    if (core_req_credit !== 1'b0 || core_rsp_valid !== 1'b0 || flush_done !== 1'b0 || flush_abort !== 1'b0 || rate_busy !== 1'b0) begin
+      miss($sformatf("core side acts at core edge %0d after rst_core_n rose: credit %b, rsp_valid %b, flush_done %b, flush_abort %b, rate_busy %b",
+                     edge_number, core_req_credit, core_rsp_valid, flush_done, flush_abort, rate_busy));
+    end
+  endfunction
+
+  // Reset the core side and release it 0.3 cycles after a core edge, with a
+  // rate_set pulse seen at core edge rate_edge after the release
+  task automatic release_core_reset(int rate_edge);
+    @(negedge core_clock);
+    rst_core_n = 1'b0;
+    credits = 0;
+    wait_cycles(24);
+    @(posedge core_clock);
+    #(0.3 * period);
+    rst_core_n = 1'b1;
+    $display("%t: rst_core_n released, rate_set at core edge %0d after it", $realtime, rate_edge);
+
+    // Drive the pulse from the falling edge before its rising edge
+    rate_target = 1'b1;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(negedge core_clock);
+      rate_set = edge_number == rate_edge;
+      if (edge_number <= 2) begin
+        check_core_quiet(edge_number);
+      end
+    end
+    @(negedge core_clock);
+    rate_set = 1'b0;
+  endtask
+
+  // Wait for the port to reach a rate with no change in progress
+  task automatic wait_rate(logic rate, string what);
+    int waited;
+    waited = 0;
+    while ((rate_current !== rate || rate_busy !== 1'b0 || stk_rate !== rate) && waited < 400) begin
+      @(negedge core_clock);
+      waited++;
+    end
+    if (waited == 400) begin
+      miss($sformatf("rate_current %b, rate_busy %b, stk_rate %b 400 cycles after %s", rate_current, rate_busy, stk_rate, what));
+    end
+  endtask
+
+  // Each domain's synchronizer releases on the second edge after its pin
+  // rises, and every other flop resets synchronously behind it. A domain
+  // therefore shows no handshake before its second edge, ignores its inputs
+  // at its first two edges and takes them from the third.
+  task automatic test_reset_release();
+    int id;
+    logic [11:0] group;
+    group = 12'h0b7;
+    drain_group = group;
+
+    // Rate requests at the first two edges are lost with the reset
+    for (int rate_edge = 1; rate_edge <= 2; rate_edge++) begin
+      release_core_reset(rate_edge);
+      for (int cycles = 0; cycles < 150; cycles++) begin
+        @(negedge core_clock);
+        if (rate_busy !== 1'b0 || rate_current !== 1'b0 || stk_rate !== 1'b0) begin
+          miss($sformatf("rate_set at core edge %0d after rst_core_n rose was taken: rate_busy %b, rate_current %b, stk_rate %b",
+                         rate_edge, rate_busy, rate_current, stk_rate));
+          wait_rate(1'b1, "a rate_set taken early");
+          rate_target = 1'b0;
+          rate_set = 1'b1;
+          @(negedge core_clock);
+          rate_set = 1'b0;
+          wait_rate(1'b0, "the return to full rate");
+          break;
+        end
+      end
+      if (credits != 4) begin
+        miss($sformatf("%0d credits after the core reset, expected 4", credits));
+      end
+    end
+
+    // One at the third edge is taken
+    release_core_reset(3);
+    wait_rate(1'b1, "a rate_set at core edge 3 after rst_core_n rose");
+    $display("%t: reduced rate from a rate_set at core edge 3", $realtime);
+    rate_target = 1'b0;
+    rate_set = 1'b1;
+    @(negedge core_clock);
+    rate_set = 1'b0;
+    wait_rate(1'b0, "the return to full rate");
+    if (credits != 4) begin
+      miss($sformatf("%0d credits after the core reset, expected 4", credits));
+    end
+
+    // Release the stack side 0.3 cycles after an edge of its clock and watch
+    // its outputs before its first and second edges
+    set_stack_reset(1'b0);
+    wait_cycles(24);
+    @(posedge clk_stk_full);
+    #(0.3 * 1.25 * period);
+    rst_stk_n = 1'b1;
+    $display("%t: rst_stk_n released", $realtime);
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      @(negedge clk_stk_full);
+      if (stk_cmd_valid !== 1'b0 || stk_wr_valid !== 1'b0 || stk_rsp_ready !== 1'b0) begin
+        miss($sformatf("stack side acts at stack edge %0d after rst_stk_n rose: cmd_valid %b, wr_valid %b, rsp_ready %b",
+                       edge_number, stk_cmd_valid, stk_wr_valid, stk_rsp_ready));
+      end
+    end
+
+    // Requests are served once the core side has seen the release, which
+    // takes about three core cycles
+    wait_cycles(10);
+    send(OP_READ, group, id);
+    send(OP_WRITE, group, id);
+    wait_all(200, "requests just after the stack reset");
+    $display("%t: %0d reads checked", $realtime, reads_checked);
+  endtask
+
   // Stop the functional clocks low, then raise test_mode while clk_scan is low
   task automatic enter_test_mode();
     functional_clocks_on = 1'b0;
@@ -956,6 +1073,7 @@ module ssu_port_tb;
   end
 
   initial begin
+    int start;
     $timeformat(-9, 3, " ns", 0);
     period = clock_scale();
     void'($value$plusargs("seed=%d", seed));
@@ -965,14 +1083,34 @@ module ssu_port_tb;
     end
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period);
     power_on();
-    case (test_name)
-      "drain": test_drain();
-      "stack_reset": test_stack_reset();
-      "flush_abort": test_flush_abort();
-      "capture_pulses": test_capture_pulses();
-      default: miss($sformatf("unknown test %s", test_name));
-    endcase
-    wait_all(400, "the test");
+
+    // Run the cases of a comma-separated list one after the other, each
+    // from the idle port that the one before left
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        string name;
+        int errors_before;
+        name = test_name.substr(start, i - 1);
+        start = i + 1;
+        errors_before = error_count;
+        $display("%t: test %s started", $realtime, name);
+        case (name)
+          "drain": test_drain();
+          "stack_reset": test_stack_reset();
+          "flush_abort": test_flush_abort();
+          "capture_pulses": test_capture_pulses();
+          "reset_release": test_reset_release();
+          default: miss($sformatf("unknown test %s", name));
+        endcase
+        wait_all(400, $sformatf("test %s", name));
+        if (error_count == errors_before) begin
+          $display("%t: test %s passed", $realtime, name);
+        end else begin
+          $display("%t: test %s failed with %0d errors", $realtime, name, error_count - errors_before);
+        end
+      end
+    end
     $display("drain checks %0d high and %0d low, requests %0d, reads checked %0d, error responses %0d, flush aborts %0d, flush done %0d, stack commands %0d",
              high_checks, low_checks, next_id, reads_checked, errors_seen, aborts_seen, dones_seen, commands_taken);
     $display("simulated %0.2f us", $realtime / 1000.0);
