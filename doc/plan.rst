@@ -314,7 +314,12 @@ and its cell and SRAM area over that is 0.52. The box is then 1.5 times the L.
 
 Cells are LVT. SLVT cells go only where a path needs them, and must stay
 within 32% of the instances of each level, counted on the routed layout after
-the last threshold swap.
+the last threshold swap (``make check-buffers``). The top's clock trees are
+SLVT, buffers and clock gates: the ``clk_core`` skew across both levels counts
+the 5% derates over the whole insertion, and SLVT shortens the top's part of
+it by about 40 ps at SS. The partition's trees stay LVT, because its views
+with SLVT trees moved the top's timed placement into a global routing
+failure (top-route-7).
 
 ================ ===============================================================
 Region           Holds
@@ -570,16 +575,21 @@ register inside one tree                  than the partition alone, because the 
                                           the partition's clock pins with its own slew where the
                                           partition alone sees an ideal driver. The clock tree
                                           stage and the routed repair both repair to it.
-Partition, between the two      10 ps     In shift the core tree takes ``clk_scan`` behind the
-shift clocks (``clk_scan`` and            top's ``clk_core`` tree and the stack trees take it at
-``clk_scan_core``), each way              ``clk_scan``, so the partition can't know the skew
-                                          between its two pins. The top's scan balance centres
-                                          each copy's window and holds the two pins within
-                                          10 ps of each other; release 1.3's clock ECO brought
-                                          u_port2's and u_port6's windows to within 2 ps of
-                                          centre at FF (release-3). The uncertainty
-                                          between the two clocks is therefore 20 ps in the
-                                          layout's constraints, 10 ps over sign-off's.
+Partition, between the two      50 ps     In shift the core tree takes ``clk_scan`` behind the
+shift clocks, stack trees to              top's ``clk_core`` tree and the stack trees take it at
+core tree (``clk_scan`` to                ``clk_scan``, so the partition can't know the skew
+``clk_scan_core``)                        between its two pins. The top's branch to ``clk_scan``
+                                          is a chain of small clock buffers, whose delay halves
+                                          from SS to FF, while the core tree ahead of
+                                          ``clk_core`` loses about a third, so a branch set at
+                                          SS brings ``clk_scan`` some 30 to 40 ps early at FF.
+                                          Release-6's windows were 8 to 31 ps wide at FF and
+                                          the flat check missed this side by 1.9 ps. The
+                                          uncertainty from the stack trees to the core tree is
+                                          therefore 60 ps in the layout's constraints.
+Partition, between the two      10 ps     The other way the branch errs late at SS, where the
+shift clocks, core tree to                paths are some 1.7 times slower, so 10 ps over
+stack trees                               sign-off's uncertainty is kept (20 ps).
 Stack and scan inputs           35 ps     The layout times its fast corner with the slow
 (earliest arrival)                        library's port driver, whose slower edge read hold at
                                           these inputs about 30 ps better than sign-off's,

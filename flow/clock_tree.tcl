@@ -16,13 +16,26 @@ estimate_parasitics -placement
 # gate that the builder is given gets a tree of its own, which it does not
 # balance against the rest, and 440 such nets put 150 ps of skew on the
 # stack tree. The builder copies and sizes the gates by load instead.
+# Synthesis and the RTL give the gates in the default flavor; each takes the
+# level's clock flavor here, on the same footprint.
 set gate_count 0
+set gate_swaps 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
     incr gate_count
+    set flavored [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$clock_flavor]
+    if {$flavored ne $master} {
+      set new_master [[ord::get_db] findMaster $flavored]
+      if {$new_master eq "NULL"} {
+        error "no clock gate $flavored in the libraries"
+      }
+      $inst swapMaster $new_master
+      incr gate_swaps
+    }
   }
 }
-puts "Clock gates: $gate_count, leaves of the trees"
+puts "Clock gates: $gate_count, leaves of the trees, $gate_swaps of them now in the $clock_flavor flavor"
 if {![info exists clock_tree_options]} {
   set clock_tree_options {}
 }

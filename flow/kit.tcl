@@ -240,9 +240,13 @@ proc pin_net {iterm name} {
   return $net
 }
 
-# Clock gate sizes for the gates that the tree copies at its leaves; the
-# list of cells that the layout may not use bars them elsewhere
-set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Clock gate sizes for the gates that the tree copies at its leaves, in the
+# level's clock threshold flavor; the list of cells that the layout may not
+# use bars them elsewhere
+if {![info exists clock_flavor]} {
+  set clock_flavor L
+}
+set clock_gate_cells [lmap size {1 2 3 4 5} {format ICGx%s_ASAP7_75t_%s $size $clock_flavor}]
 
 # Repair hold with the library's hold buffers, which the list of cells that
 # the layout may not use bars everywhere else

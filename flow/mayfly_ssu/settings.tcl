@@ -189,9 +189,17 @@ set unbuffered_ports {stk* clk_stk_* rst_stk_n_*}
 # clock at the pin and the partition buffers them inside.
 set clock_tree_nets {u_core_clock_mux.clk_out u_reg_clock_mux.clk_out clk_scan}
 set clock_source_nets {}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_source_buffer BUFx4_ASAP7_75t_L
+# The trees' buffers and clock gates are in the SLVT flavor, because the
+# clk_core skew across both levels counts the 5% derates over the whole
+# insertion, with no credit for shared buffers: on release-6's routed top,
+# the core tree in SLVT (masters swapped on the routed wires) reached the
+# partitions' clk_core pins at 275 to 284 ps at SS against 314 to 325 ps in
+# LVT. The partition's trees stay LVT: its views with SLVT trees moved the
+# top's timed placement so that global routing failed (top-route-7).
+set clock_flavor SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_source_buffer BUFx4_ASAP7_75t_SL
 set clock_wire_layer M5
 # Slew at the flops behind a clock gate above which the gate is split, in ps
 # at the slow corner on placement estimates. The strip's routes run longer
@@ -203,7 +211,7 @@ set clock_gate_slew_limit 40
 # the slew to 60 ps at TT, and read it 1.26 to 1.49 times as large at SS on
 # release-5's registers, so 70 ps at SS is at most 56 ps at TT.
 set clock_pin_slew_limit 70
-set clock_slew_buffer BUFx4_ASAP7_75t_L
+set clock_slew_buffer BUFx4_ASAP7_75t_SL
 # Band of the leaves when the chains are stitched again after the tree, in um
 set scan_order_band 8.64
 set clock_skew_limit 100
