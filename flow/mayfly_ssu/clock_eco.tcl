@@ -44,25 +44,27 @@ set core_pin_delayed {}
 # inserted in front of the driver, each inserted one nearest the driver, as
 # cell and count. Each BUFx12 adds about 12.6 ps at FF and 20.9 ps at SS at
 # the partition pin, each BUFx4 13.3 and 22.8 ps (clock-eco-1). The counts
-# centre each copy's shift hold window between its two trees, at FF first,
-# from the flat windows of release-6's trees (top-route-6): u_port0 and
-# u_port1 take three BUFx12 more, u_port2 and u_port4 one, u_port5 one BUFx4
-# in place of a BUFx12, u_port6 one BUFx4 fewer and u_port7 one BUFx12 fewer.
-# The windows of u_port6 and u_port7 are 7.6 and 6.7 ps wide at FF, and their
-# stack trees are 23.8 and 19.5 ps late at SS, which no count of these
-# buffers meets at both corners.
+# centre each copy's shift hold window between its two trees, at FF first.
+# They are release-6's, moved by the change of each copy's pin offset
+# between its clk_scan and clk_core pins that the SLVT trees made (the
+# layout tool's timing of both routed tops, with each branch's buffers put
+# in place on the release-6 ECO's input, top-route-7), and by the 40 ps
+# that the partition's stack-to-core shift margin gained: u_port0 one BUFx12
+# fewer, u_port1 two, u_port3 and u_port4 one more, u_port6 three and
+# u_port7 two.
 set scan_branches {
-  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 11}
-  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 11}
+  u_port0 BUFx8_ASAP7_75t_L   {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port1 BUFx12f_ASAP7_75t_L {BUFx16f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 9}
   u_port2 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
-  u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 9}
-  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
+  u_port3 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 2 BUFx12_ASAP7_75t_L 10}
+  u_port4 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 3}
   u_port5 BUFx12f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 5 BUFx12_ASAP7_75t_L 7}
-  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L 1}
-  u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 2}
+  u_port6 BUFx6f_ASAP7_75t_L  {BUFx4_ASAP7_75t_L 10 BUFx12_ASAP7_75t_L 4}
+  u_port7 BUFx16f_ASAP7_75t_L {BUFx4_ASAP7_75t_L 9 BUFx12_ASAP7_75t_L 4}
 }
 # The balance stage puts up to four delay cells on a branch
 set scan_delay_cells 4
+set scan_chain_rise 12.0
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC) $build/logs/clock_eco_sdc.log
@@ -159,10 +161,16 @@ foreach {copy driver_cell buffers} $scan_branches {
   set driver [named_instances "^scan_delay_${copy}_driver\[0-9\]+\$" 1]
   replace_cell $driver $driver_cell
   set driver_input [get_full_name [get_pins -of_objects [get_cells $driver] -filter "direction == input"]]
+  # The buffers stand scan_chain_rise um north of the driver, clear of the
+  # partition's north pins: stacked at the driver beside u_port3's west
+  # corner, they left 45 violations there that the router did not close
+  lassign [pin_location $driver_input] x y
   set index 0
   foreach {cell count} $buffers {
     for {set k 0} {$k < $count} {incr k} {
-      buffer_pin $driver_input $cell clock_eco_${copy}_scan_[incr index]
+      set name clock_eco_${copy}_scan_[incr index]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $driver_input] \
+        -location [list $x [expr {$y + $scan_chain_rise}]] -buffer_name $name -net_name ${name}_net
     }
   }
   puts "$copy: [llength $delay_cells] delay cells removed, driver $driver_cell, buffers $buffers on the scan clock branch"
@@ -263,6 +271,24 @@ proc routed_figures {} {
     $setup_slack $hold_slack [llength $pins] $pins]
   return [list $setup_slack $pins]
 }
+# Next drive strength of a cell's family in the same flavor, where the
+# library has one that the layout may use
+proc size_up {cell} {
+  set ref [get_property $cell ref_name]
+  if {![regexp {^([A-Z0-9a-z]+x)([0-9]+)(f?_ASAP7_75t_S?L)$} $ref -> stem size tail]} {
+    return 0
+  }
+  for {set next [expr {$size + 1}]} {$next <= 16} {incr next} {
+    set lib_cell [get_lib_cells -quiet */$stem$next$tail]
+    if {[llength $lib_cell] > 0 && ![get_property [lindex $lib_cell 0] dont_use]} {
+      replace_cell $cell $stem$next$tail
+      puts "[get_full_name $cell]: $ref to $stem$next$tail"
+      return 1
+    }
+  }
+  return 0
+}
+
 set split_index 0
 for {set round 1} {1} {incr round} {
   puts "After the routes of round $round:"
@@ -282,13 +308,25 @@ for {set round 1} {1} {incr round} {
       lappend loads $pin
     }
   }
+  # A slew buffer's input over the limit means that the wire's driver is
+  # weak, and a second split beside it put 38 violations over u_port3's
+  # north edge that no call of the router closed, so that driver is sized up
   set split_drivers {}
   foreach pin $loads {
+    if {[string match clock_eco_slew_* $pin]} {
+      set driver [get_full_name [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+      if {$driver ni $split_drivers && [size_up [get_cells -of_objects [get_pins $driver]]]} {
+        lappend split_drivers $driver
+        continue
+      }
+    }
     lappend split_drivers [split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]]
   }
   foreach pin $drivers {
     if {$pin ni $split_drivers} {
-      split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
+      if {![size_up [get_cells -of_objects [get_pins $pin]]]} {
+        split_wire $pin $slew_buffer clock_eco_slew_[incr split_index]
+      }
     }
   }
   route_changes $build/reports/clock_eco_drc.rpt
