@@ -65,4 +65,8 @@ top-route-6   mayfly_ssu detailed route +4.6     0        +8.1  0 (GR)          
               (mended)   trials
 release-6     both       sign-off,      +2.0     0        +8.0  0 (GR)          0       PASS / OPEN        release-6.rst
                          hand-off
+top-route-7   mayfly_ssu clock trees,   +5.4     0        +4.4  0 (GR)          0       7 trials           top-route-7.rst
+              (SLVT)     clock ECO
+release-7     both       sign-off, not  +16.7    0        +9.1  0 (GR)          0       PASS / OPEN        release-7.rst
+                         taken
 ============= ========== ============== ======== ======== ===== =============== ======= ================== ===============
