@@ -105,8 +105,11 @@ Shift hold passes flat, which release-5 and release-6 missed: the partition's
 stack-to-core margin and the new branch counts gave windows of 54 to 77 ps
 at FF (runs/top-route-7.rst). Functional setup fails flat on the raw reset's
 bound of one period from ``rst_core_n`` into ``u_port6``'s ingress, which
-the top reaches through its reset logic and 15 repair buffers; release-6
-read +8.5 ps there. ``clk_core`` skew grew from release-6's 122.0 ps,
+the top reaches through its reset logic and 15 repair buffers (release-6's
+worst flat functional setup was +8.5 ps). The top's sign-off read its path
+to ``u_port6``'s ``rst_core_n`` pin met by 394 ps at SS through the
+partition's view, so the view does not hold that bound as flat timing does.
+``clk_core`` skew grew from release-6's 122.0 ps,
 because the routed tree reached ``u_port4``'s and ``u_port5``'s pins some
 29 ps before ``u_port6``'s and ``u_port7``'s and the strip's gated flops
 latest. The top's hold buffers rose from 5,635 to 6,492. Each miss stands in
