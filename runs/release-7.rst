@@ -52,7 +52,7 @@ Before and after
 Figure                                      ``ssu_port``      ``ssu_port``      ``mayfly_ssu``    ``mayfly_ssu``
                                             release-6         release-7         release-6         release-7
 =========================================== ================= ================= ================= =================
-Verdict                                     PASS              PASS              OPEN (``tool:``) OPEN (``tool:``)
+Verdict                                     PASS              PASS              OPEN (``tool:``)  OPEN (``tool:``)
 Setup, every mode, SS                       +71.9 ps          +72.6 ps          +2.0 ps           +16.7 ps
 Hold, every mode and corner                 +9.3 ps           +8.9 ps           +8.0 ps           +9.1 ps
 Clock slew at the flops, TT                 40.7 ps           39.7 ps           51.5 ps           46.0 ps
