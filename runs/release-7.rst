@@ -103,13 +103,15 @@ check-floorplan               top                44.4% placed against 52% within
 
 Shift hold passes flat, which release-5 and release-6 missed: the partition's
 stack-to-core margin and the new branch counts gave windows of 54 to 77 ps
-at FF (runs/top-route-7.rst). Functional setup fails flat on the raw reset's
-bound of one period from ``rst_core_n`` into ``u_port6``'s ingress, which
-the top reaches through its reset logic and 15 repair buffers (release-6's
-worst flat functional setup was +8.5 ps). The top's sign-off read its path
-to ``u_port6``'s ``rst_core_n`` pin met by 394 ps at SS through the
-partition's view, so the view does not hold that bound as flat timing does.
-``clk_core`` skew grew from release-6's 122.0 ps,
+at FF (runs/top-route-7.rst). Functional setup fails flat on the raw
+reset's bound of one period from ``rst_core_n``: through dispatch's valid
+gate, which the handshake mend of release 1.5 added, and 10 repair buffers
+to ``u_port6``'s ``core_req_valid`` pin, and on to its ingress register
+(release-6's worst flat functional setup was +8.5 ps). The top's sign-off
+times the bound to the pin through the partition's view, whose setup arc
+there (-7 ps at a 20 ps edge) counts the partition's clock insertion, which
+the bound's ``-ignore_clock_latency`` drops in flat timing, so it read the
+path met. ``clk_core`` skew grew from release-6's 122.0 ps,
 because the routed tree reached ``u_port4``'s and ``u_port5``'s pins some
 29 ps before ``u_port6``'s and ``u_port7``'s and the strip's gated flops
 latest. The top's hold buffers rose from 5,635 to 6,492. Each miss stands in

@@ -180,7 +180,8 @@ partitions' pins (a clock buffer in front of ``u_port4``'s and ``u_port5``'s
 ``clk_core``) and of the strip's gates has not been tried on this layout.
 
 Flat timing also read setup -99.2 ps at SS in both functional modes, on the
-raw reset's bound of one period from ``rst_core_n`` into ``u_port6``'s
-ingress, reached through the top's reset logic and 15 repair buffers. The
-top's sign-off, timing the partitions through their views, read every mode
-met.
+raw reset's bound of one period from ``rst_core_n`` through dispatch's valid
+gate and 10 repair buffers to ``u_port6``'s ``core_req_valid`` pin. The
+top's sign-off read it met, because the view's setup arc at that pin counts
+the partition's clock insertion, which the bound's
+``-ignore_clock_latency`` drops in flat timing.
