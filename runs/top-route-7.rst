@@ -175,9 +175,15 @@ earliest flops are ``u_port5``'s (379.8 ps at SS) and ``u_port4``'s, whose
 ``u_port6`` and ``u_port7``; the latest are the response merge's gated flops
 in the strip (525.0 ps). The SLVT trees shortened the insertion as planned,
 but the routed tree's spread between those two leaf buffers and the strip's
-late gates outweighed the derates' smaller share. A routed balance of the
-partitions' pins (a clock buffer in front of ``u_port4``'s and ``u_port5``'s
-``clk_core``) and of the strip's gates has not been tried on this layout.
+late gates outweighed the derates' smaller share. The top's own flops alone
+spread from 394.7 ps early to 525.0 ps late (130.3 ps; release-6 446.7 to
+562.3 ps, 115.6 ps). A BUFx4 in front of ``u_port4``'s and ``u_port5``'s
+``clk_core`` pins, put in place on the routed database in the layout tool's
+timer with sign-off's parasitics and no routes, brought those pins to
+``u_port6``'s arrival (250.0 against 250.2 ps early at SS), but no alignment
+of the partitions takes the skew below the top's own spread, so the strip's
+late gates and the northwest leg's early ones come first. Neither has been
+built on this layout.
 
 Flat timing also read setup -99.2 ps at SS in both functional modes, on the
 raw reset's bound of one period from ``rst_core_n`` through dispatch's valid
